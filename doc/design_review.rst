@@ -1,0 +1,171 @@
+.. ============================================================================
+.. design_review.rst  Findings against the plan and their fixes
+.. ============================================================================
+
+==========================================
+Maryport-BIN tile binner: design review
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Findings 1 to 11 are serious, 12 and 13
+minor. A second reading of the plan against the requirements gave findings 14
+to 19, all serious. Each fix is in the specification, and each finding is
+covered by the bench run, assertion or flow run named in the last column. Bench
+runs are named by their plusargs (``test=NAME``) and flow runs by their record
+in ``runs/``.
+
+The findings are listed in the table below.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The state word's fields need bits 250 to 0, but bits 255 to 250 were
+       reserved, so a packet for slot 32 or above set a bit that the late
+       change will read as a rectangle mode.
+     - serious
+     - Slot in bits 250 to 245, reserved bits 255 to 251, stored and
+       broadcast unchanged and ignored by the slice (Interface, section 3.3).
+     - ``test=slots``: every slot written with reserved bits set
+   * - 2
+     - A slice that kept no tile in a batch sent no drain beat, so the top,
+       counting last beats, filed its next entries under the previous batch
+       (64 small triangles all in tile (0,0)).
+     - serious
+     - Exactly one last beat for every closed batch, with a zero mask when
+       the slice kept nothing. The top writes no zero mask.
+     - ``test=batches``
+   * - 3
+     - Discard tile ranges run from -1 to 128. In 7 bits a strip at x 0 to 20
+       gives -1, read as 127, and every primitive was discarded.
+     - serious
+     - Local range ends held as 8-bit signed values (Specification, section
+       4.2).
+     - ``test=large``: rectangles at both edges, narrower than a tile, off
+       screen
+   * - 4
+     - A bank engine keeps one tile every two cycles on later touches, so a
+       full-screen primitive takes about 510 cycles at any
+       ``TILES_PER_CYCLE``. The plan implied otherwise.
+     - serious
+     - The kept-tile rate is stated (Specification, section 4.4), and
+       ``TILES_PER_CYCLE`` speeds dropped tiles only.
+     - ``test=large``: full-screen and heavily discarded primitives, cycle
+       counts printed
+   * - 5
+     - A consumer could not find a list's end, since fill counts lived only in
+       the tail table, and a list that shrank between frames left stale
+       entries and links.
+     - serious
+     - The sweep writes every list's end to a list-end table at each frame's
+       end and clears the tail table.
+     - ``test=frames``: shrinking list walked from L2
+   * - 6
+     - A reset of clk alone with an address accepted and its data still held
+       left the L2 waiting for data, and later entries landed one address
+       off.
+     - serious
+     - ``rst_n`` is also the AXI port's reset, shared with the L2. A second
+       state beat with no first beat is dropped and counted.
+     - ``test=reset_clk`` (L2 model reset alongside), ``test=errors`` (stray
+       second beat)
+   * - 7
+     - After a reset of clk alone the clk side fell back to the default
+       configuration while APB read the programmed one, and the tail table
+       kept pointers into reused blocks.
+     - serious
+     - After ``rst_n`` the tail table is cleared and the configuration copied
+       across before ``geom_ready`` rises (Interface, section 7.3).
+     - ``test=reset_clk``: program, reset clk alone, bin with no APB write
+   * - 8
+     - Credits were checked after acceptance, so under slice back-pressure an
+       accepted primitive waited over 100 cycles, against the five-cycle
+       limit.
+     - serious
+     - The credit is taken at acceptance and ``geom_ready`` follows it. No
+       stage after acceptance stalls. The slice queue holds six words.
+     - Latency assertion in ``bin_broadcast``, under ``test=backpressure``
+   * - 9
+     - The 166.6 um tail table did not fit the 160 um centre column of a
+       210 um die.
+     - serious
+     - Die about 442 by 221 um, centre column 171 um between the bands.
+     - Top floorplan run: macros legal
+   * - 10
+     - A shared repeater at each channel mouth fed the nearer slice back over
+       the band, so 660 wires crossed a stretch with about 620 tracks.
+     - serious
+     - No shared repeater: each copy of the broadcast register drives one
+       trunk past both slices' pins.
+     - Top placement run: congestion of the south band
+   * - 11
+     - Scattered 8x8-pixel triangles that share no tiles yield about 95
+       entries a batch, and the single-port tail table limits them to about
+       357 million a second.
+     - serious
+     - None possible with one single-port tail table. The condition (at most
+       64 entries a batch) is stated and the scattered rate recorded.
+     - ``test=workload`` (``prim_rate_mps``), ``test=scattered``
+   * - 12
+     - Fixed first blocks span lists 0 to 2,047 whatever the screen, so a
+       small pool was overrun.
+     - minor
+     - The pool must exceed 2,048 blocks. A smaller one sets ``POOL_SMALL``,
+       and no write lands beyond the pool.
+     - ``test=errors``: undersized pool
+   * - 13
+     - Two stacked 42 um masks with halos need 88 um, more than the slice's
+       north half.
+     - minor
+     - The masks take the north 88 um, the input logic the rest.
+     - Slice floorplan run
+   * - 14
+     - The next frame overwrote the previous frame's lists, list ends and
+       primitive table before the consumer could read them, since block
+       ``L`` is always list ``L``'s first block.
+     - serious
+     - Two L2 sets, alternating by frame. A frame writes nothing until its
+       set has been released (Interface, section 5.1).
+     - ``test=frames``: set hold and release
+   * - 15
+     - A slice that finished a frame early drained next-frame entries into
+       the earlier frame's lists (W=59, H=33, full-screen last primitive).
+     - serious
+     - ``drain_ready`` held at each slice's frame end until the sweep.
+     - ``test=frames``: W=59, H=33 case
+   * - 16
+     - Primitive IDs had no back-pressure. With the L2 stalled and the
+       scissor rejecting every primitive, credits kept returning and IDs
+       overflowed any buffer.
+     - serious
+     - ``geom_ready`` also counts ID buffer space, with the IDs in flight.
+     - ``test=backpressure``
+   * - 17
+     - A box beyond the screen's right or bottom edge gave local indices of
+       other tiles (W=60, box at x 1920: tile (0,2) set).
+     - serious
+     - The box is clipped to the screen, with or without a scissor.
+     - ``test=large``: boxes beyond the edges
+   * - 18
+     - Slot sequence numbers wrap, so a slot last used long ago read as busy,
+       and a state packet for it held ``geom_ready`` low for ever.
+     - serious
+     - A use count for each slot, which cannot wrap (Specification, section
+       3.3).
+     - ``test=slots``
+   * - 19
+     - Inclusive mode with no enabled rectangle had two readings, one of
+       which rejects every tile.
+     - serious
+     - Both modes defined. With no rectangle enabled the discard test passes
+       every pixel in either mode.
+     - ``test=large``: inclusive mode with no rectangle

@@ -1,0 +1,546 @@
+.. ============================================================================
+.. specification.rst  Tile binner specification
+.. ============================================================================
+
+=============================================
+Maryport-BIN tile binner: specification
+=============================================
+
+1. Design
+=========
+
+The binner is the GPU's discard-aware tile binner. It receives primitives and
+state packets from the geometry front end, bins each primitive into the
+per-tile masks of its 64-primitive batch, and writes each tile's list of masks
+to the L2 over a 128-bit AXI4 write port. It is one top level, ``binner``, with
+four instances of one hardened partition, ``bin_slice``, and 18 SRAMs, built in
+ASAP7 for 943 ps (1.06 GHz) at the slow corner. The ports, formats, registers
+and ordering rules are in the Interface document. This document gives the
+implementation.
+
+The levels are listed in the table below. Cell counts are estimates until the
+first synthesis, whose counts are recorded in the run table.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 20 12 24 14 16
+
+   * - Level
+     - Instances
+     - Own cells
+     - SRAMs
+     - Signal layers
+     - IR drop share
+   * - ``binner``
+     - 1
+     - 16,000
+     - 64x256, 2048x39
+     - M2 to M7
+     - 2.5%
+   * - ``bin_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 21,000
+     - four 256x64
+     - M2 to M6
+     - 0.5%
+
+The units are listed in the table below, in data-flow order.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Unit
+     - Level
+     - Function
+   * - ``bin_geom_in``
+     - top
+     - Geometry port register, beat decode, ``geom_ready``
+   * - ``bin_state_table``
+     - top
+     - 64x256 state table, written flags, slot use counts
+   * - ``bin_broadcast``
+     - top
+     - Batch numbering, slice credits, broadcast registers
+   * - ``bin_slice_in``
+     - slice
+     - Six-word credited input queue
+   * - ``bin_footprint``
+     - slice
+     - Clipping and tile ranges of the box and the discard rectangles
+   * - ``bin_tile_test``
+     - slice
+     - Tile walk, ``TILES_PER_CYCLE`` tiles a cycle, bank queues
+   * - ``bin_bin_update``
+     - slice
+     - Read-modify-write of the bin masks, touched bits, buffer swap
+   * - ``bin_drain``
+     - slice
+     - Drain of the closed buffer in tile order
+   * - ``bin_drain_merge``
+     - top
+     - Round-robin merge of the four drains, frame boundaries
+   * - ``bin_tail_update``
+     - top
+     - Tail table, block allocation, entry and link writes, sweep
+   * - ``bin_prim_ids``
+     - top
+     - Primitive ID buffer and primitive-table writes
+   * - ``bin_axi_write``
+     - top
+     - AXI4 write issue, write responses, L2 set control
+   * - ``bin_apb_regs``
+     - top
+     - APB slave, master copy of the configuration (pclk)
+   * - ``bin_cdc``
+     - top
+     - Register crossing, shadow configuration, counters (clk)
+   * - ``bin_return_pipe``
+     - top
+     - Three register banks of the 288-bit return bus
+   * - ``bin_sync``
+     - both
+     - Two-stage synchronizer wrapper
+   * - ``bin_clock_gate``
+     - both
+     - Clock gate wrapper with test enable
+   * - ``bin_sram_mask``, ``bin_sram_state``, ``bin_sram_tail``
+     - both
+     - SRAM wrappers
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The clocks are listed in the table below. Both clock ports are on the south
+edge.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - All but the APB side, slices included
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB side, asynchronous to clk
+
+Timing uses 28 ps setup and 8 ps hold uncertainty and 5% OCV, early and late.
+Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF. The
+SRAMs have typical views only and carry a 10% derate. In ``func`` ``scan_en`` is
+0; in ``shift`` it is 1 and both clocks run at 10 ns.
+
+2.2 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the port registers. The top's
+budgets are the specification's and are listed in the table below.
+
+.. list-table:: Top port budgets (func)
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - Input
+     - Output
+     - Edge
+   * - ``geom_*``
+     - 380 ps
+     - 380 ps
+     - south
+   * - ``axi_*``
+     - 470 ps
+     - 470 ps
+     - north
+   * - ``ret_in``, ``ret_out``
+     - 425 ps
+     - 425 ps
+     - west, east
+   * - ``apb_*``
+     - 5 ns
+     - 5 ns
+     - south, on pclk
+
+The slice's budgets are derived from the top floorplan. The longest top route
+to a slice pin runs from the broadcast registers at the south centre to slice
+0's south edge, about 190 um, and the drain of slice 0 runs as far to the
+centre column. At about 60 ps for each 100 um of buffered M5 and M6 wire, and
+with 60 ps of clock-to-output and 100 ps of margin for OCV and routing detours,
+the top needs about 275 ps. Each slice port is therefore given 450 ps outside
+the slice, which leaves 465 ps inside it, after uncertainty, for one level of
+logic and the wire to the first or from the last register. ``rst_n`` and
+``cfg_*`` get the same budget, since they come from top registers too.
+
+.. list-table:: Slice port budgets (func)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Input
+     - Output
+     - Source or sink at the top
+   * - ``bcast_*``, ``rst_n``, ``cfg_*``
+     - 450 ps
+     -
+     - Broadcast and reset registers
+   * - ``drain_ready``
+     - 450 ps
+     -
+     - Merge register
+   * - ``bcast_credit``, ``drain_*``
+     -
+     - 450 ps
+     - Credit and merge registers
+
+Scan ports have 5 ns budgets in ``shift`` at both levels.
+
+2.3 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer (``bin_sync``), and every other register has a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The
+top drives each slice's ``rst_n`` from a register of its own, and the top's own
+logic from a register at the same stage, so that the slices and the top leave
+reset in the same cycle. What each reset clears, what the other domain sees
+and each reset's minimum length are given in the Interface document,
+section 7.3.
+
+3. Top input and broadcast
+==========================
+
+3.1 Pipeline
+------------
+
+The input pipeline is listed in the table below. A beat is accepted in cycle
+-1 (the cycle of its transfer).
+
+.. list-table:: Input pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - ``bin_geom_in`` holds the beat. A primitive's slot addresses the state
+       table; a second state beat whose slot is free writes it.
+   * - 1
+     - The state word leaves the SRAM. ``bin_broadcast`` adds the batch index
+       and close flag, and registers the word in two copies, one for the
+       west trunk (slices 0 and 1) and one for the east trunk (slices 2 and 3).
+   * - 2
+     - The slice input register of each slice takes the word.
+
+An accepted primitive therefore reaches the slice input registers at the third
+clock edge after its transfer, within the limit of five cycles. No stage after
+acceptance ever stalls. The single-port state table is never read and written
+in one cycle, because each beat uses it at most once, in cycle 0, and
+``geom_ready`` is 0 in the cycle after a second state beat.
+
+3.2 Credits
+-----------
+
+``bin_broadcast`` keeps a credit counter for each slice, six at reset, taken
+when a word is sent and returned by the slice's ``bcast_credit``. The credit
+loop is the acceptance, three stages to the slice queue, the pop, the credit
+register in the slice and the top's credit register, about eight cycles, so
+six words sustain one word every two cycles with room for close-only words.
+``geom_ready`` is registered and is computed from the counters less the words
+that may still be accepted before it falls.
+
+3.3 Slot lifetime
+-----------------
+
+``bin_state_table`` keeps, for each of the 64 slots, a written flag and a count
+of primitives that named the slot and have not yet been taken from every
+slice's input queue. The count rises when a primitive is accepted and falls
+when the slowest slice pops that primitive. A small queue holds the slot of
+each word in flight for that purpose. A slot is free when its count is zero. A
+count, unlike a sequence number, never wraps, so a slot that was last used long
+ago is always free.
+
+4. Slice
+========
+
+4.1 Coordinates
+---------------
+
+Slice ``s`` has column parity ``sx = s mod 2`` and row parity ``sy = s div 2``.
+Its local tile ``(lx, ly)`` is global tile ``(2*lx+sx, 2*ly+sy)``, with local
+index ``n = ly*ceil(W/2) + lx``. Bank ``n mod 2`` holds the tile's mask at
+address ``n div 2`` of the buffer's 256x64.
+
+4.2 Footprint
+-------------
+
+``bin_footprint`` computes, over a few pipeline stages:
+
+- the clipped box ``B`` (Interface, section 4.2), from the box, the screen and,
+  when ``bcast_state_ok`` is 1, the scissor;
+- the candidate global tile range ``tx`` from ``B.x0 div 32`` to ``B.x1 div 32``,
+  and likewise ``ty``;
+- for each enabled rectangle ``R`` in exclusive mode, the range of tiles whose
+  part of ``B`` lies inside ``R``: low end ``tx_lo`` if ``B.x0 >= R.x0``, else
+  ``ceil(R.x0/32)``; high end ``tx_hi`` if ``B.x1 <= R.x1``, else
+  ``floor((R.x1+1)/32) - 1``; likewise in y;
+- for each enabled rectangle in inclusive mode, the tiles that overlap
+  ``B`` intersected with ``R``, or an empty range.
+
+Each global range ``[a, b]`` becomes the local range from
+``ceil((a-sx)/2)`` to ``floor((b-sx)/2)``. Exclusive ends run from -1 to 128 in
+global tiles and from -1 to 64 in local tiles, so local ends are held as 8-bit
+signed values. Each later tile test is then a set of compares on local tile
+coordinates.
+
+4.3 Tile walk
+-------------
+
+``bin_tile_test`` walks the local range row by row, ``TILES_PER_CYCLE`` tiles a
+cycle. A tile is kept in exclusive mode unless it lies in one enabled
+rectangle's range in both x and y, and in inclusive mode if it lies in some
+enabled rectangle's range in both. Kept tiles go to a queue for each bank, and
+a full queue stops the walk. A primitive whose range is empty takes one cycle.
+A close flag follows the primitive's last tile.
+
+4.4 Mask update
+---------------
+
+``bin_bin_update`` runs one read-modify-write engine for each bank of the fill
+buffer. A touched bit for each tile and buffer (1,024 flip-flops) marks a mask
+as live. The first touch of a tile in a batch writes the single bit in one
+cycle. A later touch reads in one cycle and writes the OR in the next. A touch
+of the tile that the engine is already updating is merged into the pending
+write, so a run of touches of one tile costs one cycle each. A bank therefore
+keeps one tile a cycle on first touches and on runs of one tile, and one every
+two cycles otherwise. ``TILES_PER_CYCLE`` speeds the walk over tiles that the
+test drops, which cost no SRAM access.
+
+When a close flag has passed both engines, the buffers swap, provided that
+``bin_drain`` has finished the other buffer; otherwise binning waits.
+
+4.5 Drain
+---------
+
+``bin_drain`` searches the closed buffer's touched bits in index order, reads
+each mask, sends at most one beat a cycle, and clears each bit as it goes.
+Every closed batch ends with exactly one beat with ``drain_last`` 1, which
+carries the last entry, or a zero mask at tile 0 if the slice kept no tile.
+
+5. Top drain and L2 lists
+=========================
+
+5.1 Merge and frames
+--------------------
+
+``bin_drain_merge`` takes beats round robin from the four slices. A tile's
+beats leave one slice in batch order, so every list is in primitive order. The
+merge counts each slice's drained batches, which numbers its entries without a
+batch field. Zero masks are counted and dropped.
+
+Each flush pushes the frame's batch count onto a frame-end queue of eight.
+When a slice has sent the last beat of the frame's last batch, its
+``drain_ready`` stays 0. When all four have, and the tail update is empty, the
+sweep starts. When it has been issued, the queue pops and the slices resume.
+
+5.2 Tail update
+---------------
+
+``bin_tail_update`` alternates read and write cycles on the single-port
+2048x39 tail table, so it takes one entry every two cycles. The tail word holds
+the last block (bits 23:0) and the entry count of that block (27:24); a cleared
+word is an empty list. The pipeline is listed in the table below for entry
+``e`` read in cycle ``t``.
+
+.. list-table:: Tail update pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - ``t``
+     - Read the tail word of list ``L``.
+   * - ``t+1``
+     - Take the read word, or the previous entry's new word if it is for the
+       same list (forwarding), compute the slot, the new word and, if the
+       block is full, the new block from the shared counter. The previous
+       entry's word is written in this cycle.
+   * - ``t+2``
+     - The next entry's read.
+   * - ``t+3``
+     - Write the new word. Issue the entry write, and first the link write if
+       a block was taken, to ``bin_axi_write``.
+
+The write queue to ``bin_axi_write`` holds four writes. The pipeline accepts a
+new entry only when the queue can take two more writes, so a stall never
+leaves a computed entry without room. That is the only stall.
+
+5.3 Sweep and start-up clear
+----------------------------
+
+The sweep reads the tail words of lists ``2j`` and ``2j+1``, writes each back
+as zero, and issues one beat of the list-end table, so it takes about 4,100
+cycles. The same clear runs after ``rst_n``, without the writes to L2.
+
+5.4 Primitive IDs
+-----------------
+
+``bin_prim_ids`` takes each accepted primitive's ID, index and batch close from
+the broadcast, packs four IDs to a beat and writes the primitive table. Its
+buffer holds 32 IDs. ``bin_geom_in`` accepts a primitive only while at least
+eight entries are free, which covers the IDs still in the pipeline, so an ID
+is never lost however long the L2 stalls.
+
+5.5 AXI issue and sets
+----------------------
+
+``bin_axi_write`` takes list writes (entries, links, list ends) and
+primitive-table beats round robin, drives one write at a time, and counts
+responses. It keeps the state of the two L2 sets (Interface, section 5.1),
+holds each source at its frame's first write until the set is its own, and
+decides when a frame is done: at the cycle when both the sweep and the
+frame's last primitive beat have been issued it notes the number of writes
+issued, and the frame is done when that many responses have returned.
+
+6. Throughput
+=============
+
+On small triangles each slice bins at most one tile a primitive, and the bank
+engines keep one tile every two cycles even in the worst case, so the slices
+sustain one primitive every two cycles: 530 million a second at 943 ps. The
+single-port tail table takes one entry every two cycles, which is 64 entries
+in the 128 cycles of a batch. The rate therefore holds while a batch yields at
+most 64 list entries, which a mesh of small triangles meets. Scattered
+triangles that share no tiles yield more, about 95 entries a batch for 8x8
+pixel ones, and run at about 357 million a second. No design with one
+single-port tail table can do better.
+
+7. Memories
+===========
+
+The SRAMs are the kit's fakeram macros, listed in the table below. Each has all
+pins on its west edge on M4 and obstructs M1 to M4, so only R0 and MY are legal
+orientations. Their Liberty is typical only (218 ps clock to output, 50 ps
+setup and hold), so they carry a 10% derate, and every figure that rests on
+them is an estimate. Each sits behind a wrapper, and the bench uses a
+simulation model of the project's own that writes plainly, since the kit's
+model ORs writes into the old word.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 22 14 16 12 18
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Count
+     - Power (IR)
+   * - Bin masks
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 16
+     - 3 mW each
+   * - State table
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.8
+     - 1
+     - 4 mW
+   * - Tail table
+     - ``fakeram7_2048x39``
+     - 2048 x 39
+     - 20.33 x 166.6
+     - 1
+     - 6 mW
+
+8. Floorplan
+============
+
+The floorplan follows the data flow south to north. The die is about 442 by 221
+um. The four slices stand in a row, about 76 by 165 um each, with plain 12 um
+channels between slices 0 and 1 and between slices 2 and 3. A centre column
+about 110 um wide between slices 1 and 2 holds the tail table (MY, pins east)
+along its west side, the merge, tail update and AXI logic beside it, the state
+table (R0, pins west) at its south end, and the AXI pins above. A south band
+about 24 um high carries the geometry and APB logic at the centre and the
+broadcast trunks to the four south edges. A north band about 26 um high
+carries the drains to the centre column and the return bus, whose three
+register banks stand at the west edge, the centre column and the east edge.
+The top routes over the slices only on M7, north to south.
+
+In the slice, two masks sit in a column on each side (MY on the west, R0 on the
+east, pins facing the middle) in the north 88 um, the update and drain logic
+between them, and the input queue, footprint and tile test in the rest to the
+south. About 1% of the slice's cells are spare gates and flip-flops spread
+over the tile-test area.
+
+9. Power, clock tree and scan
+=============================
+
+Cell rails are M1 and M2. Slices and the top's cell area have M5 straps north
+to south and M6 straps east to west, and the slices' supply pins are their M6
+straps. The top adds M7 straps to reach them, and an M8 and M9 mesh above. The
+3% drop limit is shared as 0.5% in the slice and 2.5% at the top.
+
+Each slice builds its own tree from its ``clk`` pin at the middle of its south
+edge. The top drives the four slice clock pins and its own registers from the
+south centre through a balanced spine, sized with the slices' own insertion
+delay. SRAM clock pins join the register tree. Clock gates with a test enable
+(``bin_clock_gate``) gate the broadcast registers and the slice input queue's
+entries.
+
+Scan flip-flops replace every flip-flop after synthesis, and chains are
+stitched by placement: eight in each slice and eight at the top. No chain
+crosses between clk and pclk without a lockup latch, and none ends on a
+synchronizer's first stage.
+
+10. Changes from the plan
+=========================
+
+The changes from the first plan, and why they were made, are listed in the
+table below.
+
+.. list-table:: Changes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Two L2 sets, alternating by frame, each released by software
+     - Block ``L`` is always list ``L``'s first block, so the next frame would
+       overwrite the lists of the frame that the consumer is still reading.
+   * - ``drain_ready`` held at each slice's frame end until the sweep
+     - A slice that finishes a frame early would otherwise drain the next
+       frame's entries into the earlier frame's lists.
+   * - Primitive ID buffer space counted in ``geom_ready``
+     - IDs have no other back-pressure, and would be lost when the L2 stalls
+       while the slices keep returning credits.
+   * - Box clipped to the screen before tile indices
+     - A box beyond the screen's right or bottom edge would give local indices
+       of other tiles.
+   * - A use count for each slot instead of a sequence number
+     - A sequence number wraps, after which a long-unused slot reads as busy
+       and a state packet for it waits forever.
+   * - Both discard modes defined, and no enabled rectangle means no test
+     - One reading of inclusive mode rejects every tile when no rectangle is
+       enabled.
+   * - Merged updates of one tile in the bank engine
+     - A run of touches of one tile costs one cycle each, which gives margin
+       over the 530 million primitives a second of the throughput goal.
+   * - The configuration reloaded across the crossing after either reset
+     - After a reset of one domain alone, both copies keep the programmed
+       configuration.
+   * - The slice input register at the third edge, without a bank beside
+       each slice
+     - The trunk from the centre to the farthest slice pin fits in the slice
+       port budget, so the extra stage of the plan is not needed.
