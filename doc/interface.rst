@@ -406,9 +406,10 @@ When an entry arrives for list ``L``:
 - Otherwise a new block ``b`` is taken, the link slot of the last block is
   written with ``b``, and the entry goes to slot 0 of block ``b``.
 
-An entry or link whose block number is ``POOL_BLOCKS`` or more is not written:
-the entry is dropped and counted (``ENTRIES_DROPPED``, error bit
-``POOL_FULL``), and the list is left as it was. When a frame takes its set and
+An entry that would go to a block numbered ``POOL_BLOCKS`` or more is not
+written, nor is the link that would point to that block: the entry is dropped
+and counted (``ENTRIES_DROPPED``, error bit ``POOL_FULL``), and the list is
+left as it was. When a frame takes its set and
 ``POOL_BLOCKS`` is 2048 or less, error bit ``POOL_SMALL`` is set, and the frame
 goes on under the same rule. The pool must hold more than 2048 blocks.
 

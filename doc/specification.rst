@@ -264,7 +264,12 @@ that may still be accepted before it falls.
 of primitives that named the slot and have not yet been taken from every
 slice's input queue. The count rises when a primitive is accepted and falls
 when the slowest slice pops that primitive. A small queue holds the slot of
-each word in flight for that purpose. A slot is free when its count is zero. A
+each word in flight for that purpose. It holds one entry for every word sent,
+close-only words included with no slot, and has one place for each credit. An
+entry leaves the queue, and the count of its slot falls, in the cycle in which
+the last slice's credit for it is counted. A slot is free when its count is
+zero, and a state packet that waits for its slot is written in the first cycle
+in which the count is zero. A
 count, unlike a sequence number, never wraps, so a slot that was last used long
 ago is always free.
 
@@ -379,9 +384,16 @@ word is an empty list. The pipeline is listed in the table below for entry
      - Write the new word. Issue the entry write, and first the link write if
        a block was taken, to ``bin_axi_write``.
 
-The write queue to ``bin_axi_write`` holds four writes. The pipeline accepts a
-new entry only when the queue can take two more writes, so a stall never
-leaves a computed entry without room. That is the only stall.
+The write queue to ``bin_axi_write`` holds four writes and takes two in one
+cycle, the link first. The pipeline reads a new entry only when the queue can
+take two more writes beyond those that the computed entry has still to issue,
+so a stall never leaves a computed entry without room. That is the only stall.
+When a new block is needed and the shared counter has reached
+``POOL_BLOCKS``, neither the link nor the entry is written, the tail word is
+unchanged, and the counter does not advance. The Murphi model of this pipeline
+(Protocol models, section 6.1) found that a room test of two writes alone
+overflows the queue when an entry that takes a block is followed by a read
+while the AXI port stalls.
 
 5.3 Sweep and start-up clear
 ----------------------------
