@@ -722,14 +722,20 @@ After ``rst_n`` rises, the clk side clears every word of the tail table (2,048
 cycles), and asks the pclk side, through the crossing, to copy the whole
 configuration into the shadow. ``geom_ready`` and ``STATUS.READY`` rise when
 both are done. The copy starts once the pclk side is out of reset, so the
-configuration programmed before a reset of clk alone is kept. The start-up
-takes at most 2,200 clk cycles plus 40 pclk cycles once both domains are out
-of reset.
+configuration programmed before a reset of clk alone is kept. The copy takes
+about 110 pclk cycles and runs alongside the clear, so the start-up takes the
+longer of 2,200 clk cycles and 120 pclk cycles once both domains are out of
+reset. APB operations that cross wait behind the copy.
+
+For 48 clk cycles after ``rst_n`` takes effect the clk side ignores the
+crossing request. A request that the pclk side has already seen answered, and
+is about to drop, is therefore not answered a second time, which the pclk
+side could take for the answer to its next operation. The hold-off assumes
+that pclk runs at 14 ns or faster.
 
 After ``presetn`` rises, the pclk side reads the whole configuration back from
 the clk side's shadow before it completes any APB transfer, so a reset of pclk
-alone also keeps the programmed configuration. When both resets act together,
-both sides return to the reset values of section 6.2.
+alone also keeps the programmed configuration.
 
 A beat transferred on the geometry stream, or an AXI handshake, in the cycles
 between ``rst_n`` falling and the reset taking effect is lost with the rest of
@@ -758,7 +764,16 @@ slices, and one edge to act.
 
 The crossing's synchronizer flip-flops have no reset, so each side sees the
 other's true request or acknowledge within two of its own cycles of leaving
-reset, whatever the other side's state.
+reset, whatever the other side's state. The held operation, address and data
+of a request, and the held read data of an answer, have no reset either, so
+that a reset of one side never changes a value that the other side may still
+be sampling.
+
+When both resets act, the outcome depends on their overlap, and the two
+copies always agree. If the pclk side's reload finds the clk side's shadow not
+loaded, it drops the reload and copies its reset values across, so both sides
+end at the reset values of section 6.2. Otherwise both keep the programmed
+configuration.
 
 8. Ordering and collisions
 ==========================

@@ -266,10 +266,12 @@ slice's input queue. The count rises when a primitive is accepted and falls
 when the slowest slice pops that primitive. A small queue holds the slot of
 each word in flight for that purpose. It holds one entry for every word sent,
 close-only words included with no slot, and has one place for each credit. An
-entry leaves the queue, and the count of its slot falls, in the cycle in which
-the last slice's credit for it is counted. A slot is free when its count is
-zero, and a state packet that waits for its slot is written in the first cycle
-in which the count is zero. A
+entry leaves the queue, and the count of its slot falls, once the last slice's
+credit for it has been registered and counted, about three cycles after the
+pop. An entry is never freed later than the credit that it stands for is
+returned to the credit counter, so six places serve six credits. A slot is free
+when its count is zero, and a state packet that waits for its slot is written
+in the first cycle in which the count is zero. A
 count, unlike a sequence number, never wraps, so a slot that was last used long
 ago is always free.
 
@@ -335,8 +337,11 @@ When a close flag has passed both engines, the buffers swap, provided that
 4.5 Drain
 ---------
 
-``bin_drain`` searches the closed buffer's touched bits in index order, reads
-each mask, sends at most one beat a cycle, and clears each bit as it goes.
+``bin_drain`` searches the closed buffer's touched bits in index order, 32
+tiles at a time, reads each mask, and clears each group's bits as it fetches
+them. Its output queue holds three beats, so it sends three beats in four
+cycles with ``drain_ready`` held at 1, more than the tail update's one entry
+every two cycles.
 Every closed batch ends with exactly one beat with ``drain_last`` 1, which
 carries the last entry, or a zero mask at tile 0 if the slice kept no tile.
 

@@ -1,0 +1,23 @@
+// ============================================================================
+// bin_sram_mask.sv  Wrapper of one 256x64 bin-mask SRAM
+// ============================================================================
+
+module bin_sram_mask (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  fakeram_256x64 u_ram (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule
