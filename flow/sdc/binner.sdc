@@ -1,0 +1,145 @@
+# ============================================================================
+# binner.sdc  Top-level constraints for func and shift
+# ============================================================================
+
+set timing_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+}
+if {$timing_mode ni {func shift}} {
+    error "binner.sdc: mode $timing_mode is neither func nor shift"
+}
+
+source /opt/signoff/sdc.tcl
+set_units -time ps -capacitance fF
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Periods by mode
+set clk_period  [dict get {func 943   shift 10000} $timing_mode]
+set pclk_period [dict get {func 10000 shift 10000} $timing_mode]
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The state and tail tables have typical views only, so they carry 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# scan_en is 0 in func and 1 in shift: each mode then times only its own side
+# of the scan muxes, and the clock gates' test enables follow it.
+set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load         4                                  [all_outputs]
+
+# Budget references
+set clk_outside  [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# ============================================================================
+# Geometry stream (clk, south edge)
+# ============================================================================
+
+set geometry_inputs  [get_ports {geom_valid geom_kind* geom_data*}]
+set geometry_outputs [get_ports geom_ready]
+set geometry_budget  [dict get {func 380 shift 5000} $timing_mode]
+
+set_input_delay  {*}$clk_outside -max $geometry_budget $geometry_inputs
+set_input_delay  {*}$clk_outside -min 0                $geometry_inputs
+set_output_delay {*}$clk_outside -max $geometry_budget $geometry_outputs
+set_output_delay {*}$clk_outside -min 0                $geometry_outputs
+
+# ============================================================================
+# AXI4 write port (clk, north edge)
+# ============================================================================
+
+set axi_inputs  [get_ports {axi_awready axi_wready axi_bid axi_bresp* axi_bvalid}]
+set axi_outputs [get_ports {axi_awid axi_awaddr* axi_awlen* axi_awsize* axi_awburst*
+                            axi_awcache* axi_awprot* axi_awvalid
+                            axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_bready}]
+set axi_budget  [dict get {func 470 shift 5000} $timing_mode]
+
+set_input_delay  {*}$clk_outside -max $axi_budget $axi_inputs
+set_input_delay  {*}$clk_outside -min 0           $axi_inputs
+set_output_delay {*}$clk_outside -max $axi_budget $axi_outputs
+set_output_delay {*}$clk_outside -min 0           $axi_outputs
+
+# ============================================================================
+# Return bus (clk, in on the west edge, out on the east)
+# ============================================================================
+
+set return_inputs  [get_ports ret_in*]
+set return_outputs [get_ports ret_out*]
+set return_budget  [dict get {func 425 shift 5000} $timing_mode]
+
+set_input_delay  {*}$clk_outside -max $return_budget $return_inputs
+set_input_delay  {*}$clk_outside -min 0              $return_inputs
+set_output_delay {*}$clk_outside -max $return_budget $return_outputs
+set_output_delay {*}$clk_outside -min 0              $return_outputs
+
+# ============================================================================
+# APB port (pclk, south edge)
+# ============================================================================
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_budget  5000
+
+set_input_delay  {*}$pclk_outside -max $apb_budget $apb_inputs
+set_input_delay  {*}$pclk_outside -min 0           $apb_inputs
+set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$pclk_outside -min 0           $apb_outputs
+
+# ============================================================================
+# Scan chains (clk)
+# ============================================================================
+
+# Scan ports are timed on clk, so every chain begins and ends on a clk register.
+# In func the tester holds them still; half the clk period keeps them timed.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set scan_budget  [expr {$clk_period / 2.0}]
+
+set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$clk_outside -min 0            $scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$clk_outside -min 0            $scan_outputs
+
+# ============================================================================
+# Exceptions
+# ============================================================================
+
+# Resets
+# rst_n and presetn are asynchronous at the pins and feed only their two-stage
+# synchronizers, so each is bounded by one period of its own clock. Neither
+# has an input delay, so there is no hold check to cut.
+set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+
+# Register crossing
+# Request and acknowledge pass two-stage synchronizers, and the held address,
+# data and read data are sampled only after them. Each direction is bounded by
+# one period of the capturing clock instead of being timed, and has no hold check.
+set_max_delay  -ignore_clock_latency $clk_period  -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay  -ignore_clock_latency $pclk_period -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold                              -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold                              -from [get_clocks clk]  -to [get_clocks pclk]
