@@ -202,33 +202,33 @@ module bin_bin_update (
   // Touched bits
   // ==========================================================================
 
-  logic [15:0] set_low  [2];
-  logic [15:0] set_high [2];
-  logic [15:0] clear_group;
+  logic [511:0] set_mask;
+  logic [511:0] clear_mask;
 
-  // Address and group decode
+  // Tile and group decode
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < 16; i++) begin
-        set_low[b][i]  = (set_addr[b][3:0] == 4'(i));
-        set_high[b][i] = set_valid[b] & (set_addr[b][7:4] == 4'(i));
-      end
+    set_mask = '0;
+    if (set_valid[0]) begin
+      set_mask = set_mask | (512'd1 << {set_addr[0], 1'b0});
     end
-    for (int g = 0; g < 16; g++) begin
-      clear_group[g] = drain_clear & (drain_clear_group == 4'(g));
+    if (set_valid[1]) begin
+      set_mask = set_mask | (512'd1 << {set_addr[1], 1'b1});
+    end
+    clear_mask = '0;
+    if (drain_clear) begin
+      clear_mask = {480'd0, 32'hFFFF_FFFF} << {drain_clear_group, 5'd0};
     end
   end
 
-  // Set by the engines, cleared by the drain
+  // Set by the engines, cleared by the drain; a clear wins
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 1024; i++) begin
-      if (!rst_n) begin
-        touched[i] <= 1'b0;
-      end else if (clear_group[(i % 512) / 32] && drain_buffer == 1'(i / 512)) begin
-        touched[i] <= 1'b0;
-      end else if (set_high[i % 2][(i % 512) / 32] && set_low[i % 2][((i % 512) / 2) % 16] && fill == 1'(i / 512)) begin
-        touched[i] <= 1'b1;
-      end
+    if (!rst_n) begin
+      touched <= '0;
+    end else begin
+      touched[511:0]    <= (touched[511:0]    | (fill == 1'b0 ? set_mask : '0))
+                           & ~(drain_buffer == 1'b0 ? clear_mask : '0);
+      touched[1023:512] <= (touched[1023:512] | (fill == 1'b1 ? set_mask : '0))
+                           & ~(drain_buffer == 1'b1 ? clear_mask : '0);
     end
   end
 
