@@ -414,7 +414,9 @@ cycles. The same clear runs after ``rst_n``, without the writes to L2.
 the broadcast, packs four IDs to a beat and writes the primitive table. Its
 buffer holds 32 IDs. ``bin_geom_in`` accepts a primitive only while at least
 eight entries are free, which covers the IDs still in the pipeline, so an ID
-is never lost however long the L2 stalls.
+is never lost however long the L2 stalls. Packed beats also wait in the
+packing register and in ``bin_axi_write``'s issue queue and output register,
+so at most 48 primitives are accepted after the L2 stops taking writes.
 
 5.5 AXI issue and sets
 ----------------------
