@@ -26,25 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "binner_tb",
-    "files": ["tb/binner_tb.sv"],
+    "files": [
+      "tb/binner_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=scattered",
+      "+test=large",
+      "+test=slots",
+      "+test=batches",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_both +seed=5",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bin_model_pkg.sv",
-  "macros": ["bin_slice", "fakeram_256x64", "fakeram7_64x256", "fakeram7_2048x39"],
+  "macros": [
+    "bin_slice",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/binner.sdc"]},
-  "goal": {"figure": "bench_prim_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/binner.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_prim_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

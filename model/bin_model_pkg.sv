@@ -182,11 +182,12 @@ package bin_model_pkg;
           end
         end
 
-        // Inclusive: some rectangle must overlap the tile's part
+        // Inclusive: some rectangle must overlap the tile's part. An empty
+        // rectangle whose edges cross inside the part passes the edge compares.
         if (tested && inclusive) begin
           keep = 1'b0;
           for (int r = 0; r < 4; r++) begin
-            if (enable[r] && px0 <= rects[r].x1 && px1 >= rects[r].x0 &&
+            if (enable[r] && !rect_empty(rects[r]) && px0 <= rects[r].x1 && px1 >= rects[r].x0 &&
                 py0 <= rects[r].y1 && py1 >= rects[r].y0) begin
               keep = 1'b1;
             end
