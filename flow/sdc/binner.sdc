@@ -130,10 +130,14 @@ set_output_delay {*}$clk_outside -min 0            $scan_outputs
 
 # Resets
 # rst_n and presetn are asynchronous at the pins and feed only their two-stage
-# synchronizers, so each is bounded by one period of its own clock. Neither
-# has an input delay, so there is no hold check to cut.
+# synchronizers, so each is bounded by one period of its own clock. The zero
+# input delay only ties each to its clock for the bound; the hold check is cut
+# because the synchronizer takes the level whenever it settles.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Register crossing
 # Request and acknowledge pass two-stage synchronizers, and the held address,

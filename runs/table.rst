@@ -1,0 +1,245 @@
+.. ============================================================================
+.. table.rst  Flow runs of both levels
+.. ============================================================================
+
+===================================
+Flow runs
+===================================
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with the SDC's 28 ps
+setup uncertainty, 5% derates and 10% on the SRAMs, ideal clocks and
+placement parasitics. Hold is the ideal-clock figure and is not repaired
+before the tree. Overflow is global placement's at its end. No run has been
+routed, so there is no DRC count yet. Area is the standard cells' own, taps
+left out; cells count standard cells without taps.
+
+The top's placed runs read a trial copy of its SDC with a zero input delay on
+``rst_n`` and ``presetn`` (run 001); its figures are subject to that.
+
+The commit column is left for the flow's commit; the RTL commit is given
+where the RTL was committed at the time of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 9 9 9 10 8 8 8 8 6 8 8
+
+   * - Run
+     - Date
+     - Commit
+     - RTL
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - 001
+     - 2026-12-24
+     -
+     - working copy
+     - bin_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,860
+     - 20,698
+   * - 001
+     - 2026-12-24
+     -
+     - e1c961a
+     - binner
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,387
+     - 31,221
+   * - 001
+     - 2026-12-24
+     -
+     - e1c961a
+     - binner
+     - placement
+     - +0.8
+     - 0
+     - +11.5
+     - 0.10
+     -
+     - 5,143
+     - 31,929
+   * - 002
+     - 2026-12-24
+     -
+     - working copy
+     - bin_slice
+     - placement
+     - +14.8
+     - 0
+     - -3.9
+     - 0.10
+     -
+     - 3,165
+     - 20,202
+   * - 002
+     - 2026-12-24
+     -
+     - working copy
+     - bin_slice
+     - placement
+     - +10.6
+     - 0
+     - +11.3
+     - 0.10
+     -
+     - 3,167
+     - 20,232
+   * - 003
+     - 2026-12-24
+     -
+     - 70e94f0
+     - bin_slice
+     - placement
+     - +0.1
+     - 0
+     - +11.3
+     - 0.10
+     -
+     - 3,235
+     - 20,781
+   * - 003
+     - 2026-12-24
+     -
+     - 70e94f0
+     - binner
+     - placement
+     - -3.6
+     - -3.8
+     - +12.3
+     - 0.10
+     -
+     - 5,143
+     - 31,962
+   * - 003
+     - 2026-12-24
+     -
+     - 70e94f0
+     - bin_slice
+     - placement
+     - -5.0
+     - -16.4
+     - +11.3
+     - 0.10
+     -
+     - 3,228
+     - 20,695
+   * - 003
+     - 2026-12-24
+     -
+     - 70e94f0
+     - binner
+     - placement
+     - -6.9
+     - -9.6
+     - +12.5
+     - 0.10
+     -
+     - 5,132
+     - 31,831
+   * - 004
+     - 2026-12-24
+     -
+     - 70e94f0
+     - bin_slice
+     - placement
+     - +12.4
+     - 0
+     - +11.3
+     - 0.10
+     -
+     - 3,228
+     - 20,694
+   * - 004
+     - 2026-12-24
+     -
+     - 70e94f0
+     - binner
+     - placement
+     - +10.4
+     - 0
+     - +12.5
+     - 0.10
+     -
+     - 5,132
+     - 31,832
+   * - 005
+     - 2026-12-24
+     -
+     - 70e94f0
+     - binner
+     - placement
+     - +15.7
+     - 0
+     - +11.8
+     - 0.10
+     -
+     - 5,128
+     - 31,860
+   * - 006
+     - 2026-12-24
+     -
+     - 70e94f0
+     - bin_slice
+     - placement
+     - +12.4
+     - 0
+     - +11.3
+     - 0.10
+     -
+     - 3,228
+     - 20,694
+   * - 006
+     - 2026-12-24
+     -
+     - 70e94f0
+     - binner
+     - placement
+     - +15.7
+     - 0
+     - +11.8
+     - 0.10
+     -
+     - 5,128
+     - 31,860
+
+Run 006 rebuilt both levels from an empty build folder with the flow as it
+stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
+took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
+the slice's views about a minute more, and the top 11 min 6 s. Utilization
+at placement is 53.1% in the slice (72.58 x 165.00 um) and 62.7% at the top
+(428.65 x 219.51 um, slices and tables counted), with SLVT at 3.1% and 2.6%
+of cells.
+
+.. list-table:: Records
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - Record
+   * - 001
+     - 001_first_synthesis.rst
+   * - 002
+     - 002_slice_outline.rst
+   * - 003
+     - 003_abc_delay_target.rst
+   * - 004
+     - 004_repair_order.rst
+   * - 005
+     - 005_return_pins.rst
