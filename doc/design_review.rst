@@ -93,20 +93,23 @@ The findings are listed in the table below.
      - serious
      - The credit is taken at acceptance and ``geom_ready`` follows it. No
        stage after acceptance stalls. The slice queue holds six words.
-     - Latency assertion in ``bin_broadcast``, under ``test=backpressure``
+     - Latency assertion in ``bin_broadcast``, in every run and under
+       ``test=backpressure``
    * - 9
      - The 166.6 um tail table did not fit the 160 um centre column of a
        210 um die.
      - serious
      - Die about 442 by 221 um, centre column 171 um between the bands.
-     - Top floorplan run: macros legal
+     - Run 005 and ``check_floorplan.tcl`` on the placed top: macros legal,
+       tail table inside the centre column
    * - 10
      - A shared repeater at each channel mouth fed the nearer slice back over
        the band, so 660 wires crossed a stretch with about 620 tracks.
      - serious
      - No shared repeater: each copy of the broadcast register drives one
        trunk past both slices' pins.
-     - Top placement run: congestion of the south band
+     - Run 006: global route of the placed top, congestion of the south
+       band
    * - 11
      - Scattered 8x8-pixel triangles that share no tiles yield about 95
        entries a batch, and the single-port tail table limits them to about
@@ -127,7 +130,7 @@ The findings are listed in the table below.
        north half.
      - minor
      - The masks take the north 88 um, the input logic the rest.
-     - Slice floorplan run
+     - Run 002 and ``check_floorplan.tcl`` on the placed slice
    * - 14
      - The next frame overwrote the previous frame's lists, list ends and
        primitive table before the consumer could read them, since block
