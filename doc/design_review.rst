@@ -108,7 +108,7 @@ The findings are listed in the table below.
      - serious
      - No shared repeater: each copy of the broadcast register drives one
        trunk past both slices' pins.
-     - Run 006: global route of the placed top, congestion of the south
+     - Run 008: global route of the placed top, congestion of the south
        band
    * - 11
      - Scattered 8x8-pixel triangles that share no tiles yield about 95

@@ -13,11 +13,13 @@ before the tree. Overflow is global placement's at its end. No run has been
 routed, so there is no DRC count yet. Area is the standard cells' own, taps
 left out; cells count standard cells without taps.
 
-The top's placed runs read a trial copy of its SDC with a zero input delay on
-``rst_n`` and ``presetn`` (run 001); its figures are subject to that.
+Runs 001 to 006 placed the top with a trial copy of its SDC that gave
+``rst_n`` and ``presetn`` a zero input delay. The committed SDC does the same
+since commit 1df80f5, and run 007 placed the top with it.
 
-The commit column is left for the flow's commit; the RTL commit is given
-where the RTL was committed at the time of the run.
+Runs 001 to 006 were made before the flow's first commit, 15a8547, which
+holds the scripts of run 006; their commit column is empty. The RTL column
+gives the RTL's commit at the time of the run.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +221,20 @@ where the RTL was committed at the time of the run.
      - 5,128
      - 31,860
 
+   * - 007
+     - 2026-12-24
+     - 1df80f5
+     - 09f68e2
+     - binner
+     - placement
+     - +15.7
+     - 0
+     - +34.0
+     - 0.10
+     -
+     - 5,128
+     - 31,860
+
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
@@ -243,3 +259,5 @@ of cells.
      - 004_repair_order.rst
    * - 005
      - 005_return_pins.rst
+   * - 007
+     - 007_reset_input_delay.rst
