@@ -158,3 +158,8 @@ model:
 picture: $(TOP)/3_place.odb
 	DATABASE=$(TOP)/3_place.odb PICTURE=runs/binner_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/picture.tcl
+
+# Global route of the placed top, for congestion; run 008 of the run table
+.PHONY: top-route-estimate
+top-route-estimate: $(TOP)/3_place.odb
+	$(call run,$(TOP)/logs/route_estimate.log,$(TOP_ENV) $(OPENROAD) flow/common/route_estimate.tcl)

@@ -503,6 +503,31 @@ between them, and the input queue, footprint and tile test in the rest to the
 south. About 1% of the slice's cells are spare gates and flip-flops spread
 over the tile-test area.
 
+The outline of each level is derived at the floorplan from the synthesized
+netlist, and the placed figures are listed in the table below (run 006 of the
+run table). The slice keeps the plan's height of 165 um, and its width
+follows from the scan netlist's cell area (about 3,180 um2, plus 1% for what
+placement adds) and the four masks (2,809 um2) at 53% utilization. The top's
+die follows from the slices' width, the two 12 um channels, the 110 um centre
+column and the two bands.
+
+.. list-table:: Placed outlines
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Die (um)
+     - Utilization
+     - Plan (um)
+   * - ``bin_slice``
+     - 72.58 x 165.00
+     - 53.1%
+     - 76 x 165
+   * - ``binner``
+     - 428.65 x 219.51
+     - 62.7%
+     - 442 x 221
+
 9. Power, clock tree and scan
 =============================
 
