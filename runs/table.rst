@@ -9,7 +9,7 @@ Flow runs
 Every run is at the slow corner (SS, 0.63 V, 100 C) with the SDC's 28 ps
 setup uncertainty, 5% derates and 10% on the SRAMs, ideal clocks and
 placement parasitics. Hold is the ideal-clock figure and is not repaired
-before the tree. Overflow is global placement's at its end. No run has been
+before the tree. Overflow is global placement's at its end, and global routing's for run 008. No run has been
 routed, so there is no DRC count yet. Area is the standard cells' own, taps
 left out; cells count standard cells without taps.
 
@@ -235,6 +235,20 @@ gives the RTL's commit at the time of the run.
      - 5,128
      - 31,860
 
+   * - 008
+     - 2026-12-24
+     - 69a1bba
+     - 09f68e2
+     - binner
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     - 5,128
+     - 31,860
+
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
@@ -261,3 +275,5 @@ of cells.
      - 005_return_pins.rst
    * - 007
      - 007_reset_input_delay.rst
+   * - 008
+     - 008_top_route_estimate.rst
