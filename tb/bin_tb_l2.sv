@@ -52,8 +52,9 @@ module bin_tb_l2 (
   int           response_delay_max;
   int           error_period;
   int unsigned  errors_injected;
-  bit           record_pool;
-  longint unsigned pool_write_cycles[$];
+  bit           record_entries;
+  longint unsigned entry_cycles[$];
+  int unsigned  entry_lists[$];
   int unsigned  outstanding_peak;
 
   // ==========================================================================
@@ -86,7 +87,7 @@ module bin_tb_l2 (
     response_delay_max = 0;
     error_period       = 0;
     errors_injected    = 0;
-    record_pool        = 1'b0;
+    record_entries     = 1'b0;
     outstanding_peak   = 0;
     cycle              = 0;
     outstanding        = 0;
@@ -150,11 +151,21 @@ module bin_tb_l2 (
     end
   endfunction
 
+  // Pool writes other than a block's link slot
+  function automatic bit is_entry(longint unsigned address);
+    int set;
+    if (memory.region(address, set) != REGION_POOL) begin
+      return 1'b0;
+    end
+    return (address - memory.sets[set].pool_base) % 256 != 240;
+  endfunction
+
   function automatic void commit();
     response_t response;
     memory.write(write_address, write_data, write_strobe);
-    if (record_pool) begin
-      pool_write_cycles.push_back(cycle);
+    if (record_entries && is_entry(write_address)) begin
+      entry_cycles.push_back(cycle);
+      entry_lists.push_back(int'(write_data[90:80]));
     end
     accepted++;
     response.due  = cycle + longint'(random.range(response_delay_min, response_delay_max));

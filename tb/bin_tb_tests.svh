@@ -79,27 +79,60 @@
       beat_cycles.delete();
     endfunction
 
-    // Cycles from an accepted primitive, alone in its frame, to its first entry write
-    task timed_primitive(input bin_rect_t box, input int slot, input string figure);
-      longint unsigned accepted_at;
+    // Cycles from the acceptance of the first of 'count' copies of a box,
+    // alone in their frame, to the first entry write of the slowest slice
+    task entry_latency(input bin_rect_t box, input int count, input int slot, output int cycles);
+      longint unsigned first [4];
+      bit              seen [4];
+      longint unsigned slowest;
+      int              slice;
       wait_quiet();
       clear_records();
-      l2.pool_write_cycles.delete();
-      record_beats   = 1'b1;
-      l2.record_pool = 1'b1;
-      stream.add_primitive(box, slot);
+      l2.entry_cycles.delete();
+      l2.entry_lists.delete();
+      record_beats      = 1'b1;
+      l2.record_entries = 1'b1;
+      repeat (count) begin
+        stream.add_primitive(box, slot);
+      end
       stream.flush();
       wait_sent();
       wait_checked();
-      record_beats   = 1'b0;
-      l2.record_pool = 1'b0;
-      accepted_at    = beat_cycles[0];
-      if (l2.pool_write_cycles.size() == 0) begin
-        fail($sformatf("%s: no entry written", figure));
-      end else begin
-        $display("FIGURE %s %0d", figure, l2.pool_write_cycles[0] - accepted_at);
+      record_beats      = 1'b0;
+      l2.record_entries = 1'b0;
+
+      foreach (seen[s]) begin
+        seen[s] = 1'b0;
       end
+      foreach (l2.entry_lists[i]) begin
+        slice = l2.entry_lists[i] / 512;
+        if (!seen[slice]) begin
+          seen[slice]  = 1'b1;
+          first[slice] = l2.entry_cycles[i];
+        end
+      end
+      slowest = 0;
+      cycles  = -1;
+      foreach (seen[s]) begin
+        if (!seen[s]) begin
+          fail($sformatf("timed frame: no entry written for slice %0d", s));
+          return;
+        end
+        if (first[s] > slowest) begin
+          slowest = first[s];
+        end
+      end
+      cycles = int'(slowest - beat_cycles[0]);
     endtask
+
+    // Within a tenth of the figure that the slice rates give
+    function void check_figure(string name, int measured, int expected);
+      $display("FIGURE %s %0d", name, measured);
+      note($sformatf("%s: %0d cycles measured, %0d expected", name, measured, expected));
+      if (measured * 10 < expected * 9 || measured * 10 > expected * 11) begin
+        fail($sformatf("%s is %0d cycles, expected about %0d", name, measured, expected));
+      end
+    endfunction
 
     // Accepted beats do not grow over a window while beats are offered
     task expect_stalled(input int cycles, input string what);
@@ -140,12 +173,37 @@
       endcase
     endfunction
 
+    // Bursts of one-tile primitives from idle, at fixed and random spacings.
+    // Each burst stays in the open batch, so no buffer swap holds a slice,
+    // and every credit is back well within the pause after it.
+    task idle_bursts();
+      stream.plain_state(0, 60, 34);
+      wait_quiet();
+      for (int spacing = 0; spacing <= 5; spacing++) begin
+        source_hold        = (spacing < 5) ? spacing : 0;
+        source_gap_percent = (spacing < 5) ? 0 : 50;
+        burst_words        = 0;
+        burst_armed        = 1'b1;
+        repeat (10) begin
+          stream.add_primitive(tile_box(random.range(0, 59), random.range(0, 33)), 0);
+        end
+        wait_sent();
+        burst_armed = 1'b0;
+        wait_cycles(300);
+      end
+      source_hold        = 0;
+      source_gap_percent = 0;
+      stream.flush();
+      wait_quiet();
+    endtask
+
     task test_workload();
       int  primitives;
       real rate;
       cycle_limit = 200000;
       primitives  = 16000;
       start(60, 34);
+      idle_bursts();
       record_beats = 1'b1;
       for (int part = 0; part < 8; part++) begin
         stream.state(workload_state(part % 4));
@@ -157,6 +215,9 @@
       end_checks("workload");
       rate = primitive_rate(primitives / 10, primitives * 9 / 10);
       $display("FIGURE prim_rate_mps %0.1f", rate);
+      if (rate < 1000.0 / (2.0 * period_ns)) begin
+        fail($sformatf("mesh rate %0.1f M/s is below one primitive every two cycles", rate));
+      end
     endtask
 
     // ========================================================================
@@ -182,6 +243,94 @@
     // large: large and heavily discarded primitives, screen edges
     // ========================================================================
 
+    // Binning times at 60 by 34 tiles, less the latency of a primitive with
+    // one tile in each slice, from entry writes of frames of their own
+    task binning_times();
+      bin_rect_t none;
+      bin_rect_t full;
+      int        base;
+      int        alone;
+      int        pair;
+      int        discarded;
+      int        tiles;
+      int        row_groups;
+      int        first_rate;
+      none = make_rect(0, 0, 0, 0);
+      full = make_rect(0, 0, 1919, 1079);
+
+      // Slot 1 drops all rows but the first of each slice
+      stream.plain_state(0, 60, 34);
+      stream.state(rect_state(1, screen_box(), make_rect(0, 64, 1919, 1079), none, none, none, 4'b0001, 1'b0));
+      entry_latency(make_rect(0, 0, 63, 63), 1, 0, base);
+      entry_latency(full, 1, 0, alone);
+      entry_latency(full, 2, 0, pair);
+      entry_latency(full, 1, 1, discarded);
+      note($sformatf("one tile in each slice: %0d cycles to the last slice's first entry", base));
+
+      // Each slice holds 30 by 17 tiles. A bank keeps one first touch a
+      // cycle and one later touch every two cycles, and dropped tiles pass
+      // TILES_PER_CYCLE a cycle.
+      tiles      = 30 * 17;
+      row_groups = (30 + TILES_PER_CYCLE - 1) / TILES_PER_CYCLE;
+      first_rate = min2(TILES_PER_CYCLE, 2);
+      check_figure("fullscreen_first_cycles", alone - base, tiles / first_rate);
+      check_figure("fullscreen_cycles", pair - alone, tiles);
+      check_figure("discarded_cycles", discarded - base, 16 * row_groups + 30 / first_rate);
+    endtask
+
+    // Enabled rectangles with x0 > x1 or y0 > y1, both edges inside one tile
+    // or on either side of a tile edge, in both modes. The expected counts
+    // follow Interface, section 4.3, and guard the model as well as the design.
+    task empty_rectangles();
+      bin_rect_t    rect_x;
+      bin_rect_t    rect_y;
+      bin_rect_t    rect_xy;
+      bin_rect_t    rect_split;
+      bin_rect_t    kept;
+      bin_rect_t    none;
+      logic [255:0] words [3];
+      bin_rect_t    boxes [5];
+      int           expected [3][5];
+      int           lists[$];
+
+      rect_x     = make_rect(50, 0, 40, 1079);
+      rect_y     = make_rect(0, 600, 1919, 590);
+      rect_xy    = make_rect(70, 70, 65, 65);
+      rect_split = make_rect(40, 0, 20, 1079);
+      kept       = make_rect(1000, 100, 1100, 150);
+      none       = make_rect(0, 0, 0, 0);
+      words[0]   = rect_state(12, screen_box(), rect_x, none, none, none, 4'b0001, 1'b1);
+      words[1]   = rect_state(13, screen_box(), rect_y, kept, rect_xy, rect_split, 4'b1111, 1'b1);
+      words[2]   = rect_state(14, screen_box(), rect_y, kept, rect_xy, rect_split, 4'b1111, 1'b0);
+
+      // Full screen, across both x edges, between them, tile (2,2), inside
+      // the non-empty rectangle
+      boxes[0] = make_rect(0, 0, 1919, 1079);
+      boxes[1] = make_rect(33, 5, 62, 20);
+      boxes[2] = make_rect(45, 45, 45, 45);
+      boxes[3] = make_rect(64, 64, 95, 95);
+      boxes[4] = make_rect(1060, 130, 1080, 150);
+
+      // Inclusive keeps only tiles 31 to 34 of rows 3 and 4, exclusive drops
+      // only a box inside the non-empty rectangle
+      expected[0] = '{0, 0, 0, 0, 0};
+      expected[1] = '{8, 0, 0, 0, 1};
+      expected[2] = '{2040, 1, 1, 1, 0};
+
+      for (int w = 0; w < 3; w++) begin
+        stream.state(words[w]);
+        foreach (boxes[b]) begin
+          kept_lists(primitive_data(boxes[b], 12 + w, 0), 1'b1, words[w], 60, 34, lists);
+          if (lists.size() != expected[w][b]) begin
+            fail($sformatf("empty rectangles: model keeps %0d tiles of box %0d under state %0d, interface gives %0d",
+                           lists.size(), b, w, expected[w][b]));
+          end
+          stream.add_primitive(boxes[b], 12 + w);
+        end
+      end
+      stream.flush();
+    endtask
+
     task test_large();
       bin_rect_t none;
       bin_rect_t empty;
@@ -190,11 +339,8 @@
       empty = make_rect(100, 100, 50, 50);
       start(60, 34);
 
-      // Full screen, kept and discarded
-      stream.plain_state(0, 60, 34);
-      stream.state(rect_state(1, screen_box(), make_rect(16, 16, 1903, 1063), none, none, none, 4'b0001, 1'b0));
-      timed_primitive(make_rect(0, 0, 1919, 1079), 0, "fullscreen_cycles");
-      timed_primitive(make_rect(0, 0, 1919, 1079), 1, "discarded_cycles");
+      binning_times();
+      empty_rectangles();
 
       // Exclusive rectangles at the edges, narrower than a tile, empty, off screen
       stream.state(rect_state(2, screen_box(), make_rect(0, 0, 20, 1079), make_rect(1900, 0, 4095, 4095),

@@ -58,6 +58,10 @@ module binner_tb;
 
   localparam int TAIL_CLEAR_CYCLES = 2048;
   localparam int STARTUP_CYCLES    = 2200;
+  localparam int SLICE_CREDITS     = 6;
+
+  // Walk width of the slices as built, which the bench cannot read
+  localparam int TILES_PER_CYCLE   = 4;
 
   // ==========================================================================
   // Clocks and resets
@@ -252,6 +256,10 @@ module binner_tb;
   bit              presenting;
   bit              source_enable;
   int              source_gap_percent;
+  int              source_hold;
+  int              hold_left;
+  bit              burst_armed;
+  int unsigned     burst_words;
   bit              second_beat_last;
   longint unsigned accepted_beats;
   longint unsigned lost_beats;
@@ -270,6 +278,10 @@ module binner_tb;
     presenting         = 1'b0;
     source_enable      = 1'b1;
     source_gap_percent = 0;
+    source_hold        = 0;
+    hold_left          = 0;
+    burst_armed        = 1'b0;
+    burst_words        = 0;
     second_beat_last   = 1'b0;
     accepted_beats     = 0;
     lost_beats         = 0;
@@ -299,6 +311,12 @@ module binner_tb;
     end
     second_beat_last = 1'b0;
 
+    // From idle every slice holds all its credits, so the first words of a
+    // burst must never find geom_ready low, whatever their spacing
+    if (burst_armed && rst_n && burst_words < SLICE_CREDITS && !geom_ready) begin
+      fail($sformatf("geom_ready is 0 after only %0d words from idle", burst_words));
+    end
+
     // Transfer
     if (geom_valid && geom_ready) begin
       if (!presenting || stream.beats.size() == 0) begin
@@ -306,25 +324,32 @@ module binner_tb;
       end else begin
         if (rst_n) begin
           accept(stream.beats[0]);
+          if (stream.beats[0].kind inside {KIND_PRIMITIVE, KIND_FLUSH}) begin
+            burst_words++;
+          end
         end else begin
           lost_beats++;
         end
         void'(stream.beats.pop_front());
       end
       presenting = 1'b0;
+      hold_left  = source_hold;
     end
 
     // Offer; a source in reset withdraws
     if (!rst_n) begin
       presenting = 1'b0;
       geom_valid <= #(skew) 1'b0;
-    end else if (!presenting && source_enable && stream.beats.size() != 0 &&
+    end else if (!presenting && hold_left == 0 && source_enable && stream.beats.size() != 0 &&
                  !(source_gap_percent != 0 && noise.chance(source_gap_percent))) begin
       presenting = 1'b1;
       geom_valid <= #(skew) 1'b1;
       geom_kind  <= #(skew) stream.beats[0].kind;
       geom_data  <= #(skew) stream.beats[0].data;
     end else if (!presenting) begin
+      if (hold_left != 0) begin
+        hold_left--;
+      end
       geom_valid <= #(skew) 1'b0;
       geom_kind  <= #(skew) noise.next();
       geom_data  <= #(skew) noise.wide();
