@@ -9,7 +9,10 @@ FLOW_HOME   ?= /opt/orfs/flow
 THREADS     := 4
 BUILD       := build
 OPENROAD    := openroad -threads $(THREADS) -no_init -no_splash -exit
+WIDE_THREADS := 8
+OPENROAD_WIDE := openroad -threads $(WIDE_THREADS) -no_init -no_splash -exit
 YOSYS       := yosys
+STREAM      := QT_QPA_PLATFORM=offscreen klayout -zz
 
 export FLOW_HOME
 
@@ -31,6 +34,7 @@ json_files  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 SLICE_RTL   := $(call json_files,designs/bin_slice.json)
 TOP_RTL     := $(call json_files,design.json)
 COMMON_TCL  := flow/common/platform.tcl flow/common/session.tcl flow/common/scan.tcl
+BUILT_TCL   := $(COMMON_TCL) flow/common/built.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stamp is rewritten only when the digest of its files differs.
@@ -56,6 +60,21 @@ $(SLICE)/stamps/floorplan: FORCE $(COMMON_TCL) flow/bin_slice/setup.tcl flow/bin
 $(SLICE)/stamps/place: FORCE $(COMMON_TCL) flow/bin_slice/setup.tcl flow/bin_slice/place.tcl flow/sdc/bin_slice.sdc
 	$(stamp)
 
+$(SLICE)/stamps/cts: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/cts.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
+$(SLICE)/stamps/groute: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/groute.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
+$(SLICE)/stamps/route: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/route.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
+$(SLICE)/stamps/eco: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/eco.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
+$(SLICE)/stamps/final: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/bin_slice.sdc
+	$(stamp)
+
 $(SLICE)/stamps/abstract: FORCE $(COMMON_TCL) flow/common/abstract.tcl flow/sdc/bin_slice.sdc
 	$(stamp)
 
@@ -70,20 +89,52 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(SLICE)/stamps/floorplan
 $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(SLICE)/stamps/place
 	$(call run,$(SLICE)/logs/3_place.log,$(SLICE_ENV) $(OPENROAD) flow/bin_slice/place.tcl)
 
-# Each corner's timing model is written in a session of its own.
-SLICE_VIEWS := $(SLICE)/bin_slice.lef $(foreach corner,slow fast typical,$(SLICE)/bin_slice_$(corner).lib)
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/stamps/cts
+	$(call run,$(SLICE)/logs/4_cts.log,$(SLICE_ENV) $(OPENROAD) flow/common/cts.tcl)
 
-$(SLICE)/bin_slice_%.lib: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
-	$(call run,$(SLICE)/logs/abstract_$*.log,$(SLICE_ENV) VIEW=lib CORNER=$* $(OPENROAD) flow/common/abstract.tcl)
+$(SLICE)/5_1_groute.odb: $(SLICE)/4_cts.odb $(SLICE)/stamps/groute
+	$(call run,$(SLICE)/logs/5_1_groute.log,$(SLICE_ENV) $(OPENROAD_WIDE) flow/common/groute.tcl)
 
-$(SLICE)/bin_slice.lef: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
-	$(call run,$(SLICE)/logs/abstract_lef.log,$(SLICE_ENV) VIEW=lef $(OPENROAD) flow/common/abstract.tcl)
+$(SLICE)/5_route.odb: $(SLICE)/5_1_groute.odb $(SLICE)/stamps/route
+	$(call run,$(SLICE)/logs/5_route.log,$(SLICE_ENV) $(OPENROAD_WIDE) flow/common/route.tcl)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-check
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_route.odb $(SLICE)/stamps/eco
+	$(call run,$(SLICE)/logs/5_3_eco.log,$(SLICE_ENV) $(OPENROAD_WIDE) flow/common/eco.tcl)
+
+$(SLICE)/final.odb: $(SLICE)/5_3_eco.odb $(SLICE)/stamps/final
+	$(call run,$(SLICE)/logs/6_final.log,$(SLICE_ENV) $(OPENROAD) flow/common/final.tcl)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	$(call run,$(SLICE)/logs/6_stream.log,$(SLICE_ENV) $(STREAM) -rd def_file=$(SLICE)/final.def -rd out=$@ -r flow/common/stream.py)
+
+# Each corner's timing model is written in a session of its own. The views
+# of the routed slice serve the top; those of the placed slice serve only
+# the landing checks, before the slice is routed.
+VIEW_CORNERS  := slow fast typical
+SLICE_VIEWS   := $(SLICE)/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE)/bin_slice_$(corner).lib)
+PLACED_VIEWS  := $(SLICE)/placed/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE)/placed/bin_slice_$(corner).lib)
+
+$(SLICE)/bin_slice_%.lib: $(SLICE)/final.odb $(SLICE)/stamps/abstract
+	$(call run,$(SLICE)/logs/view_$*.log,$(SLICE_ENV) VIEW=lib CORNER=$* STAGE=final VIEW_DIR=$(SLICE) $(OPENROAD) flow/common/abstract.tcl)
+
+$(SLICE)/bin_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract
+	$(call run,$(SLICE)/logs/view_lef.log,$(SLICE_ENV) VIEW=lef CORNER=slow STAGE=final VIEW_DIR=$(SLICE) $(OPENROAD) flow/common/abstract.tcl)
+
+$(SLICE)/placed/bin_slice_%.lib: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
+	$(call run,$(SLICE)/logs/placed_view_$*.log,$(SLICE_ENV) VIEW=lib CORNER=$* STAGE=3_place VIEW_DIR=$(SLICE)/placed $(OPENROAD) flow/common/abstract.tcl)
+
+$(SLICE)/placed/bin_slice.lef: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
+	$(call run,$(SLICE)/logs/placed_view_lef.log,$(SLICE_ENV) VIEW=lef CORNER=slow STAGE=3_place VIEW_DIR=$(SLICE)/placed $(OPENROAD) flow/common/abstract.tcl)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-placed-views slice-check
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place:     $(SLICE)/3_place.odb
+slice-cts:       $(SLICE)/4_cts.odb
+slice-route:     $(SLICE)/5_route.odb
+slice-final:     $(SLICE)/final.odb $(SLICE)/final.gds
 slice-abstract:  $(SLICE_VIEWS)
+slice-placed-views: $(PLACED_VIEWS)
 
 slice-check: $(SLICE)/3_place.odb
 	$(call run,$(SLICE)/logs/check_floorplan.log,$(SLICE_ENV) $(OPENROAD) flow/check_floorplan.tcl)
@@ -93,7 +144,11 @@ slice-check: $(SLICE)/3_place.odb
 # ============================================================================
 
 TOP         := $(BUILD)/binner
-TOP_ENV     := LEVEL=binner BUILD_DIR=$(TOP)
+# The top may be built against views of an earlier slice run
+# (SLICE_VIEW_DIR=FOLDER); sign-off always reads the slice's own.
+SLICE_VIEW_DIR ?= $(SLICE)
+TOP_VIEWS_IN   := $(SLICE_VIEW_DIR)/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/bin_slice_$(corner).lib)
+TOP_ENV     := LEVEL=binner BUILD_DIR=$(TOP) BLOCK_VIEWS=$(SLICE_VIEW_DIR)
 
 $(TOP)/stamps/synth: FORCE design.json $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl flow/binner/setup.tcl
 	$(stamp)
@@ -104,24 +159,91 @@ $(TOP)/stamps/floorplan: FORCE $(COMMON_TCL) flow/binner/setup.tcl flow/binner/f
 $(TOP)/stamps/place: FORCE $(COMMON_TCL) flow/binner/setup.tcl flow/binner/place.tcl flow/sdc/binner.sdc
 	$(stamp)
 
+$(TOP)/stamps/cts: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/cts.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(TOP)/stamps/groute: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/groute.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(TOP)/stamps/route: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/route.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/eco.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(TOP)/stamps/final: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/binner.sdc
+	$(stamp)
+
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(call run,$(TOP)/logs/1_synth.log,$(TOP_ENV) OUT_DIR=$(TOP)/reports NETLIST=$@ \
 	  RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/common/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/floorplan $(SLICE_VIEWS)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/floorplan $(TOP_VIEWS_IN)
 	$(call run,$(TOP)/logs/2_floorplan.log,$(TOP_ENV) $(OPENROAD) flow/binner/floorplan.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/place
 	$(call run,$(TOP)/logs/3_place.log,$(TOP_ENV) $(OPENROAD) flow/binner/place.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-check
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/stamps/cts
+	$(call run,$(TOP)/logs/4_cts.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/cts.tcl)
+
+$(TOP)/5_1_groute.odb: $(TOP)/4_cts.odb $(TOP)/stamps/groute
+	$(call run,$(TOP)/logs/5_1_groute.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/groute.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/5_1_groute.odb $(TOP)/stamps/route
+	$(call run,$(TOP)/logs/5_route.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/route.tcl)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(TOP)/stamps/eco
+	$(call run,$(TOP)/logs/5_3_eco.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/eco.tcl)
+
+$(TOP)/final.odb: $(TOP)/5_3_eco.odb $(TOP)/stamps/final
+	$(call run,$(TOP)/logs/6_final.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/final.tcl)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds
+	$(call run,$(TOP)/logs/6_stream.log,$(TOP_ENV) $(STREAM) -rd def_file=$(TOP)/final.def -rd out=$@ -r flow/common/stream.py)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-route:     $(TOP)/5_route.odb
+top-final:     $(TOP)/final.odb $(TOP)/final.gds
 
 top-check: $(TOP)/3_place.odb
 	$(call run,$(TOP)/logs/check_floorplan.log,$(TOP_ENV) $(OPENROAD) flow/check_floorplan.tcl)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The top's own abstract and timing views, each corner in a session of its own
+TOP_VIEWS := $(TOP)/binner.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/binner_$(corner).lib)
+
+$(TOP)/stamps/abstract: FORCE $(COMMON_TCL) flow/common/abstract.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(TOP)/binner_%.lib: $(TOP)/final.odb $(TOP)/stamps/abstract
+	$(call run,$(TOP)/logs/view_$*.log,$(TOP_ENV) VIEW=lib CORNER=$* STAGE=final VIEW_DIR=$(TOP) $(OPENROAD) flow/common/abstract.tcl)
+
+$(TOP)/binner.lef: $(TOP)/final.odb $(TOP)/stamps/abstract
+	$(call run,$(TOP)/logs/view_lef.log,$(TOP_ENV) VIEW=lef CORNER=slow STAGE=final VIEW_DIR=$(TOP) $(OPENROAD) flow/common/abstract.tcl)
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
+	for level in bin_slice binner; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds  $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v    $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp flow/sdc/$$level.sdc        $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	ls -l $(HANDOFF)/*
 
 # ============================================================================
 # Continuous integration
@@ -154,12 +276,69 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi all OUT=$(abspath $(BUILD))/model
 
-# The picture is committed with this generator: runs/binner_placed.png.
-picture: $(TOP)/3_place.odb
-	DATABASE=$(TOP)/3_place.odb PICTURE=runs/binner_placed.png QT_QPA_PLATFORM=offscreen \
+# The picture is committed with this generator: runs/binner_routed.png.
+picture: $(TOP)/final.odb
+	DATABASE=$(TOP)/final.odb PICTURE=runs/binner_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/picture.tcl
 
 # Global route of the placed top, for congestion; run 008 of the run table
 .PHONY: top-route-estimate
 top-route-estimate: $(TOP)/3_place.odb
 	$(call run,$(TOP)/logs/route_estimate.log,$(TOP_ENV) $(OPENROAD) flow/common/route_estimate.tcl)
+
+# Bump feed points of the top, committed as signoff/binner.power.toml
+.PHONY: bumps
+bumps: $(TOP)/2_floorplan.odb
+	$(TOP_ENV) OUTPUT=signoff/binner.power.toml $(OPENROAD) flow/common/bumps.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS with their views, then the sign-off command on each and
+# the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: handoff
+	bash tests/signoff.sh
+
+# ============================================================================
+# Scan shift and four-state reset simulations
+# ============================================================================
+
+SLICE_NETLIST ?= $(SLICE)/final.v
+TOP_NETLIST   ?= $(TOP)/final.v
+
+.PHONY: scan-sim scan-sim-broken reset-sim reset-sim-broken
+
+scan-sim:
+	python3 tests/scan/scan_sim.py --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --work $(BUILD)/scan_sim
+
+scan-sim-broken:
+	tests/scan/broken_inputs.sh $(SLICE_NETLIST) $(BUILD)/scan_sim_broken
+
+reset-sim:
+	python3 tests/reset/reset_sim.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --work $(BUILD)/reset_sim
+
+reset-sim-broken:
+	tests/reset/broken_input.sh $(TOP_NETLIST) $(SLICE_NETLIST) $(BUILD)/reset_sim_broken
+
+# ============================================================================
+# Flat timing and the project's own targets
+# ============================================================================
+
+.PHONY: flat-timing flat-timing-self-test targets targets-self-test
+
+flat-timing:
+	bash tests/flat/flat_timing.sh --out $(BUILD)/flat
+
+flat-timing-self-test:
+	bash tests/flat/self_test.sh --out $(BUILD)/flat_self_test
+
+targets:
+	python3 tests/targets/targets.py --out $(BUILD)/targets
+
+# Judges the figures of the last 'make targets' again under limits they must fail
+targets-self-test:
+	bash tests/targets/self_test.sh --out $(BUILD)/targets

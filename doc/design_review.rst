@@ -59,8 +59,10 @@ The findings are listed in the table below.
      - serious
      - The kept-tile rate is stated (Specification, section 4.4), and
        ``TILES_PER_CYCLE`` speeds dropped tiles only.
-     - ``test=large``: full-screen and heavily discarded primitives, cycle
-       counts printed
+     - ``test=large``: a full-screen primitive takes 253 cycles on first
+       touches and 509 on later touches in its batch, and a heavily discarded
+       one 141, each checked within 10% of the rate's figure (255, 510 and
+       143)
    * - 5
      - A consumer could not find a list's end, since fill counts lived only in
        the tail table, and a list that shrank between frames left stale

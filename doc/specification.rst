@@ -536,6 +536,13 @@ to south and M6 straps east to west, and the slices' supply pins are their M6
 straps. The top adds M7 straps to reach them, and an M8 and M9 mesh above. The
 3% drop limit is shared as 0.5% in the slice and 2.5% at the top.
 
+The top is fed from flip-chip bumps on a 50 um array for each rail, with the
+VSS array offset by 25 um in both directions from the VDD array, and a 16 um
+pad on each bump. The M8 and M9 straps (1.6 um wide) repeat every 10.8 um, so
+every pad lands on at least one strap of its own rail. Sign-off feeds each
+rail at every M9 strap of that rail under each of its pads, at the pad's
+centre line (``make bumps`` writes the points from the floorplan).
+
 Each slice builds its own tree from its ``clk`` pin at the middle of its south
 edge. The top drives the four slice clock pins and its own registers from the
 south centre through a balanced spine, sized with the slices' own insertion

@@ -2,7 +2,7 @@
 # binner.toml  Sign-off configuration of the binner top level
 # ============================================================================
 
-include = "signoff/binner.limits.toml"
+include = ["signoff/binner.limits.toml", "signoff/binner.power.toml"]
 design  = "design.json"
 
 [files]

@@ -54,9 +54,9 @@ step slice_early       signoff_step signoff/bin_slice.toml --early build/bin_sli
 # Top: synthesis and constraints against the slice's views
 # ============================================================================
 
-step slice_views       make slice-abstract
+step slice_views       make slice-placed-views
 step top_synth         make top-synth
-step top_early         signoff_step signoff/binner.toml --early build/binner/1_synth.v
+step top_early         signoff_step signoff/binner.toml --early build/binner/1_synth.v -D slice_views=build/bin_slice/placed
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "ci: failed:$failures"; exit 1; }

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / $target_utilization}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {$core_area / $core_height}]
 
@@ -83,14 +83,16 @@ if {[llength $masks] != 4} {
 }
 
 # place_macro puts a mask's M4 pins on track, so the top mask's origin is
-# rounded down to the M4 pitch to keep it inside the core.
+# rounded down to the M4 pitch to keep it inside the core. Stacked masks keep
+# a gap: abutted, the router could not reach the lower mask's top pin
+# (rd_out[0]) without an M4 spacing fault against the upper one.
 set m4_pitch 0.048
 foreach inst $masks column {west west east east} row {0 1 0 1} {
   set master [$inst getMaster]
   set width  [expr {double([$master getWidth]) / $units}]
   set height [expr {double([$master getHeight]) / $units}]
   set top_y  [expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}]
-  set y      [expr {$top_y - $row * $height}]
+  set y      [expr {$top_y - $row * ($height + $mask_stack_gap)}]
   if {$column eq "west"} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

@@ -26,14 +26,16 @@ set abc_target_ps    700
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is sized from the scan netlist's cell area and the four masks.
-# Placement removes ABC's buffers and adds about as many of its own, so the
-# growth covers little more than the taps and spares.
+# The outline is sized from the scan netlist's cell area and the four masks,
+# so that the routed slice sits at the target. From the scan netlist to the
+# routed layout the cell area grew by 10%: taps, spares and repair add 1.5%,
+# the clock tree and the hold buffers on the shift paths the rest.
 set target_utilization  0.53
-set placement_growth    1.01
+set layout_growth       1.10
 set die_height          165.0
 set core_margin         1.08
 set mask_halo           2.0
+set mask_stack_gap      0.576
 
 set min_routing_layer   M2
 set max_routing_layer   M6

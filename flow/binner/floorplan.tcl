@@ -53,12 +53,18 @@ if {[llength $slices] != 4} {
 }
 lassign [size_of [lindex $slices 0]] slice_width slice_height
 
-# West to east: slice 0, channel, slice 1, centre column, slice 2, channel,
-# slice 3. South to north: south band, the slices' row, north band.
+# South to north: south band, the slices' row, north band. The outline is
+# 2:1, so the width follows from the height, and the centre column takes
+# what the slices and channels leave. West to east: slice 0, channel,
+# slice 1, centre column, slice 2, channel, slice 3.
 set grid [expr {2 * $site_width}]
-set die_width [expr {ceil((2 * $edge_margin + 4 * $slice_width + 2 * $slice_channel + $centre_column) / $grid) * $grid}]
 set die_height [expr {ceil((2 * $edge_margin + $south_band + $slice_height + $north_band) / $row_height) * $row_height}]
-puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
+set die_width [expr {round(2 * $die_height / $grid) * $grid}]
+set centre_column [expr {$die_width - 2 * $edge_margin - 4 * $slice_width - 2 * $slice_channel}]
+if {$centre_column < $min_centre_column} {
+  error [format "floorplan: centre column %.2f um, at least %.2f needed" $centre_column $min_centre_column]
+}
+puts [format "outline: die %.3f x %.3f um, centre column %.2f um" $die_width $die_height $centre_column]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -188,8 +194,8 @@ set clock_x [expr {round(($middle - 0.012) / $track_pitch) * $track_pitch + 0.01
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.084} \
   -force_to_die_boundary
 
-set centre_left  [expr {$middle - $centre_column / 2}]
-set centre_right [expr {$middle + $centre_column / 2}]
+set centre_left  [expr {$middle - $centre_pin_span / 2}]
+set centre_right [expr {$middle + $centre_pin_span / 2}]
 set_io_pin_constraint -region bottom:* -pin_names [port_names [lsearch -all -inline -not $south_pins clk]]
 set_io_pin_constraint -region bottom:$centre_left-$centre_right -pin_names [port_names $south_centre]
 set_io_pin_constraint -region top:$centre_left-$centre_right -pin_names [port_names $north_centre]

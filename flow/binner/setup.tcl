@@ -26,15 +26,17 @@ set abc_target_ps    700
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Slices stand in a row between the south and north bands; the die follows
-# from the slices' abstract, the channels, the centre column and the bands.
-set south_band      24.0
-set north_band      26.0
-set slice_channel   12.0
-set centre_column   110.0
-set edge_margin     2.16
-set core_margin     1.08
-set macro_halo      2.0
+# Slices stand in a row between the south and north bands; the die height
+# follows from the slices' abstract and the bands, and the 2:1 outline sets
+# the width.
+set south_band         24.0
+set north_band         26.0
+set slice_channel      12.0
+set min_centre_column  100.0
+set centre_pin_span    110.0
+set edge_margin        2.16
+set core_margin        1.08
+set macro_halo         2.0
 
 set min_routing_layer   M2
 set max_routing_layer   M7
@@ -43,7 +45,7 @@ set max_routing_layer   M7
 # Pins
 # ----------------------------------------------------------------------------
 
-# Centre pins share the middle 110 um of their edge.
+# Centre pins share the middle 110 um of their edge (centre_pin_span).
 set south_pins       {clk pclk rst_n presetn scan_*}
 set south_centre     {geom_* apb_*}
 set north_centre     {axi_*}
@@ -59,8 +61,8 @@ set rail_grid   {0.018 0      0.54   0}
 set m5_straps   {0.12  0.072  5.4    0.300}
 set m6_straps   {0.288 0.096  5.4    0.513}
 set m7_straps   {0.544 0.096  10.8   2.0}
-set m8_straps   {1.6   0.8    21.6   4.0}
-set m9_straps   {1.6   0.8    21.6   4.0}
+set m8_straps   {1.6   0.8    10.8   4.0}
+set m9_straps   {1.6   0.8    10.8   4.0}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -4,15 +4,11 @@
 
 source [file dirname [file normalize [info script]]]/session.tcl
 
-set view   $::env(VIEW)
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
-}
-set stage  3_place
-if {[info exists ::env(STAGE)]} {
-  set stage $::env(STAGE)
-}
+set view     $::env(VIEW)
+set corner   $::env(CORNER)
+set stage    $::env(STAGE)
+set view_dir [file normalize $::env(VIEW_DIR)]
+file mkdir $view_dir
 
 # ============================================================================
 # Abstract
@@ -20,7 +16,7 @@ if {[info exists ::env(STAGE)]} {
 
 if {$view eq "lef"} {
   read_db $build_dir/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   exit
 }
 
@@ -36,9 +32,19 @@ read_db $build_dir/$stage.odb
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the SDC leaves it out while views are written.
 set ::env(WRITE_VIEWS) 1
-read_constraints
 
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# A routed level is timed with its tree and extracted parasitics, so that
+# its arcs carry the real insertion delay; a placed one with ideal clocks.
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+} else {
+  read_constraints
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $build_dir/${design}_$corner.lib
+  $view_dir/${design}_$corner.lib

@@ -18,13 +18,21 @@ if {[info exists ::env($sdc_variable)]} {
 # Views
 # ----------------------------------------------------------------------------
 
-# A hardened block's abstract and timing views lie in its own build folder.
+# A hardened block's abstract and timing views lie in its own build folder,
+# or in BLOCK_VIEWS while the top is built ahead of the block's last run.
+proc block_views {block} {
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    return $::env(BLOCK_VIEWS)
+  }
+  return [file dirname $::build_dir]/$block
+}
+
 proc block_lef {block} {
-  return [file dirname $::build_dir]/$block/$block.lef
+  return [block_views $block]/$block.lef
 }
 
 proc block_liberty {block corner} {
-  return [file dirname $::build_dir]/$block/${block}_$corner.lib
+  return [block_views $block]/${block}_$corner.lib
 }
 
 proc read_layouts {} {
