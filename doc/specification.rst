@@ -504,29 +504,40 @@ south. About 1% of the slice's cells are spare gates and flip-flops spread
 over the tile-test area.
 
 The outline of each level is derived at the floorplan from the synthesized
-netlist, and the placed figures are listed in the table below (run 006 of the
-run table). The slice keeps the plan's height of 165 um, and its width
-follows from the scan netlist's cell area (about 3,180 um2, plus 1% for what
-placement adds) and the four masks (2,809 um2) at 53% utilization. The top's
-die follows from the slices' width, the two 12 um channels, the 110 um centre
-column and the two bands.
+netlist and fixed at RTL freeze (section 10). The slice keeps the plan's
+height of 165 um. Its width follows from the scan netlist's cell area
+(3,233 um2) grown by 10% for what the flow adds (taps, spares, repair, the
+clock tree and the hold buffers of the shift paths) and the four masks
+(2,809 um2), at 53% utilization. The two masks of each column stand 0.576 um
+apart. The top's height follows from the slices' height and the two bands,
+the outline is 2:1, and the centre column takes the width that the four
+slices and the two 12 um channels leave, at least 100 um.
 
-.. list-table:: Placed outlines
+The routed outlines are listed in the table below (runs 014 and 015 of the
+run table). The top's utilization counts the slices and tables as placed
+area.
+
+.. list-table:: Outlines at RTL freeze
    :header-rows: 1
    :widths: 20 30 25 25
 
    * - Level
      - Die (um)
-     - Utilization
+     - Utilization, routed
      - Plan (um)
    * - ``bin_slice``
-     - 72.58 x 165.00
-     - 53.1%
+     - 75.924 x 165.000
+     - 53.5%
      - 76 x 165
    * - ``binner``
-     - 428.65 x 219.51
-     - 62.7%
+     - 439.020 x 219.510 (2:1)
+     - TOP_UTIL
      - 442 x 221
+
+The channels between slices 0 and 1 and between slices 2 and 3 are 12 um
+wide as drawn in the script, and the centre column is 107.00 um. The slices'
+origins are rounded to the M5 track pitch, which widens the first channel to
+12.01 um (section 10 lists it as open).
 
 9. Power, clock tree and scan
 =============================
@@ -555,7 +566,27 @@ stitched by placement: eight in each slice and eight at the top. No chain
 crosses between clk and pclk without a lockup latch, and none ends on a
 synchronizer's first stage.
 
-10. Changes from the plan
+10. RTL freeze
+==============
+
+The RTL is frozen at the RTL of commit 70e94f0, after the first routed runs
+of both levels and their sign-off runs had been read. A later RTL change
+needs a reason from a report, a review or a failing test, and coverage runs
+in the landing checks from here on.
+
+The first sign-off pass left these items open. Each stands in the pending
+list with its figure.
+
+- Hold at the fast corner misses by a few ps in the slice and by up to
+  60 ps at the top's port registers, and setup in the slice by 16 ps, since
+  the timing ECO on the routed layout does not work yet (run 013).
+- The first plain channel is 12.01 um, 10 nm over its limit, from rounding
+  the slices' origins to the track pitch.
+- Eight signal pins in the slice exceed the 320 ps slew limit by up to
+  12 ps, and the slice's scan outputs leave their last register with no
+  port buffer, since chains are stitched after the ports are buffered.
+
+11. Changes from the plan
 =========================
 
 The changes from the first plan, and why they were made, are listed in the

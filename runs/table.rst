@@ -6,12 +6,16 @@
 Flow runs
 ===================================
 
-Every run is at the slow corner (SS, 0.63 V, 100 C) with the SDC's 28 ps
-setup uncertainty, 5% derates and 10% on the SRAMs, ideal clocks and
-placement parasitics. Hold is the ideal-clock figure and is not repaired
-before the tree. Overflow is global placement's at its end, and global routing's for run 008. No run has been
-routed, so there is no DRC count yet. Area is the standard cells' own, taps
-left out; cells count standard cells without taps.
+Runs 001 to 008 are at the slow corner (SS, 0.63 V, 100 C) with the SDC's
+28 ps setup uncertainty, 5% derates and 10% on the SRAMs, ideal clocks and
+placement parasitics. Their hold is the ideal-clock figure and is not
+repaired before the tree. From run 009 on, clocks are propagated and hold is
+the worse of SS and FF; runs 014 and 015 give the sign-off command's own
+extracted figures (runs 016 and 017 are those sign-off runs). Overflow is
+global placement's at its end, and global routing's from run 008. DRC is the
+router's count. Area is the standard cells' own, taps and fill left out;
+cells count standard cells without taps and fill. Run 012 is the change of
+the global-route stage to a full second route after repair (run 011).
 
 Runs 001 to 006 placed the top with a trial copy of its SDC that gave
 ``rst_n`` and ``presetn`` a zero input delay. The committed SDC does the same
@@ -249,6 +253,90 @@ gives the RTL's commit at the time of the run.
      - 5,128
      - 31,860
 
+   * - 009
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - bin_slice
+     - clock tree
+     - +4.9
+     - 0
+     - +2.0
+     -
+     -
+     - 3,489
+     - 23,804
+
+   * - 010
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - bin_slice
+     - detailed route
+     - -0.2 (groute)
+     - -0.2
+     - +3.2
+     - 0
+     - 2
+     - 3,581
+     - 24,150
+
+   * - 011
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - binner
+     - detailed route
+     - +101.6 (extracted)
+     - 0
+     - -59.8
+     - 0
+     - 0
+     -
+     -
+
+   * - 013
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - both
+     - routed ECO
+     -
+     -
+     -
+     -
+     - 785,448 (stopped)
+     -
+     -
+
+   * - 014
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - bin_slice
+     - final
+     - -15.9
+     - -273
+     - -0.6
+     - 0
+     - 0
+     - 3,574
+     - 21,152 synth.
+
+   * - 015
+     - 2026-12-25
+     - 77ad912
+     - 70e94f0
+     - binner
+     - final
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - 0
+     -
+     -
+
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
@@ -277,3 +365,13 @@ of cells.
      - 007_reset_input_delay.rst
    * - 008
      - 008_top_route_estimate.rst
+   * - 009
+     - 009_slice_clock_tree.rst
+   * - 010
+     - 010_slice_route.rst
+   * - 011
+     - 011_top_layout.rst
+   * - 013
+     - 013_routed_eco.rst
+   * - 014 to 017
+     - 014_first_signoff.rst

@@ -57,6 +57,16 @@ load_ff = 4.0
 name  = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.sv"]
 
+# The slice is tested inside the top's bench, whose state and tail tables
+# need their models too.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/sram/fakeram7_2048x39.sv"]
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -1,9 +1,12 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Timing report and repair on the routed database
 # ============================================================================
 
-# The last setup and hold misses are repaired on the routed layout. Only nets
-# whose pins changed or moved lose their wires; the rest keep the router's.
+# The routed layout's timing is reported with extracted parasitics and the
+# layout passes on unchanged. The repair below runs only with ECO_REPAIR=1:
+# in run 013 incremental global routing could not restore the routed nets'
+# guides (GRT-0304), and detailed routing then met 785,448 violations in the
+# slice and over a million at the top, so it is not part of the flow yet.
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/common/built.tcl
 
@@ -20,13 +23,22 @@ foreach {layer adjustment} $route_adjustments {
 # Extracted timing
 # ============================================================================
 
+# The stage's database is written first, since extraction drops the
+# router's patches.
+save_stage 5_3_eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_3_eco_before
 
-# A layout that meets setup and hold at both corners passes unchanged.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: no setup or hold miss, the routed layout stands"
-  save_stage 5_3_eco
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/reports/5_3_eco_hold_$corner.txt
+  report_checks -corner $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > $build_dir/reports/5_3_eco_setup_$corner.txt
+}
+
+set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+if {!$misses || ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+  puts "eco: the routed layout stands unchanged"
   exit
 }
 

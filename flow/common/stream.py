@@ -24,6 +24,7 @@ macros = {
     "binner": ["fakeram7_64x256", "fakeram7_2048x39"],
 }[level]
 blocks = {"bin_slice": [], "binner": ["bin_slice"]}[level]
+block_macros = {"bin_slice": [], "binner": ["fakeram_256x64"]}[level]
 
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 for tag in ("L", "R", "SL"):
@@ -67,7 +68,7 @@ result.create_cell(top_name).copy_tree(layout.cell(top_name))
 
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty() and not any(cell.name == name for name in macros):
+    if cell.is_empty() and cell.name not in macros + block_macros:
         print(f"[ERROR] cell {cell.name} has no layout")
         errors += 1
     if cell.name != top_name and cell.parent_cells() == 0:

@@ -1,0 +1,66 @@
+.. ============================================================================
+.. integration.rst  Hand-off views and their use at the chip
+.. ============================================================================
+
+==========================================
+Maryport-BIN tile binner: integration notes
+==========================================
+
+1. Hand-off views
+=================
+
+``make handoff`` builds both levels from their RTL to GDS and copies the views
+of each into ``build/handoff/LEVEL/``. The files are listed in the table
+below.
+
+.. list-table:: Hand-off files of each level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Layout with every standard cell's layout merged in. The fakeram macros
+       are abstracts only and have no layout of their own.
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins, and full obstructions on every layer that the
+       level uses (M1 to M6 in the slice, M1 to M9 at the top).
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - Timing model at SS, FF and TT, each written in a session with that
+       corner alone, from the extracted layout with the clock tree
+       propagated. The clock pin's tree delay is in the model as
+       ``min_clock_tree_path`` and ``max_clock_tree_path``.
+   * - ``LEVEL.v``
+     - Netlist of the routed layout, fill and taps included.
+   * - ``LEVEL.spef``
+     - Parasitics extracted by OpenRCX with the platform's rules.
+   * - ``LEVEL.sdc``
+     - Constraints of both modes, selected by ``SIGNOFF_MODE`` (``func`` or
+       ``shift``). Times are in ps and capacitances in fF.
+
+The timing models are written from an SDC without a driving cell on the
+clock port, because the model would otherwise count that cell into every arc
+and the chip's own tree already drives the pin.
+
+2. Clocks, modes and supply
+===========================
+
+``clk`` enters at the middle of the south edge and ``pclk`` beside it. In
+``func`` the SDC sets ``scan_en`` to 0, and in ``shift`` to 1 with both clocks
+at 10 ns. Port budgets count from the mean clock arrival at the port
+registers, so the chip's tree must arrive at ``clk`` with the latency that
+the top's model states.
+
+The top's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch for
+each rail. The sign-off feeds them from bumps on a 50 um array for each rail
+with 16 um pads, the VSS array offset by 25 um in both directions
+(Specification, section 9). A chip whose bumps stand elsewhere must repeat
+the drop analysis.
+
+3. Known limits
+===============
+
+The fakeram macros of both levels have typical views only. Every figure that
+rests on them is an estimate, and the SDC derates them by 10% each way. The
+open items of the sign-off runs are listed in ``signoff/pending`` and in the
+README.
