@@ -531,7 +531,7 @@ area.
      - 76 x 165
    * - ``binner``
      - 439.020 x 219.510 (2:1)
-     - TOP_UTIL
+     - 64.0%
      - 442 x 221
 
 The channels between slices 0 and 1 and between slices 2 and 3 are 12 um

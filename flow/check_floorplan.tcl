@@ -69,8 +69,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 set planned [dict get $target utilization]
-if {$planned ne "" && abs($utilization - $planned) > 2.0} {
-  fail [format "utilization is %.1f%%, the target is %s%% within two points" $utilization $planned]
+# The target holds for the routed layout. The clock tree, hold buffers and
+# repair after placement add about three points (50.7% placed, 53.5% routed
+# in run 014), so a placed design may sit up to four points below it.
+if {$planned ne "" && ($utilization < $planned - 4.0 || $utilization > $planned + 2.0)} {
+  fail [format "utilization is %.1f%%, the target is %s%% routed, from four points below to two above at placement" \
+    $utilization $planned]
 }
 if {$planned ne "" && abs(100 * $target_utilization - $planned) > 0.5} {
   fail "the flow sizes the outline for [expr {100 * $target_utilization}]%, the target is $planned%"

@@ -12,3 +12,21 @@ bin_slice,setup_slack_ns,-0.015899
 bin_slice,synth_cells,21152
 bin_slice,timed_endpoints,18140
 bin_slice,wire_length_um,132804
+binner,bench_discarded_cycles,141
+binner,bench_fullscreen_cycles,509
+binner,bench_fullscreen_first_cycles,253
+binner,bench_prim_rate_mps,890.3
+binner,bench_scattered_rate_mps,361.9
+binner,cell_area_um2,5544.18
+binner,core_area_um2,94951.5
+binner,die_area_um2,96369.3
+binner,excepted_endpoints,316
+binner,exceptions,8
+binner,hold_slack_ns,-0.005024
+binner,max_delays_ns,10.943
+binner,period_ns,0.943
+binner,power_mw,38.1856
+binner,setup_slack_ns,-0.001668
+binner,synth_cells,31221
+binner,timed_endpoints,33814
+binner,wire_length_um,508034

@@ -321,7 +321,7 @@ gives the RTL's commit at the time of the run.
      - 0
      - 0
      - 3,574
-     - 21,152 synth.
+     - 24,047
 
    * - 015
      - 2026-12-25
@@ -329,13 +329,39 @@ gives the RTL's commit at the time of the run.
      - 70e94f0
      - binner
      - final
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - -1.7
+     - -1.7
+     - -5.0
      - 0
      - 0
-     -
-     -
+     - 5,544
+     - 34,923
+   * - 016
+     - 2026-12-25
+     - 72b5717
+     - 70e94f0
+     - bin_slice
+     - sign-off
+     - -15.9
+     - -273
+     - -0.6
+     - 0
+     - 0
+     - 3,574
+     - 24,047
+   * - 017
+     - 2026-12-25
+     - 72b5717
+     - 70e94f0
+     - binner
+     - sign-off
+     - -1.7
+     - -1.7
+     - -5.0
+     - 0
+     - 0
+     - 5,544
+     - 34,923
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
