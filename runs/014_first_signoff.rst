@@ -69,5 +69,7 @@ count from. The gate-level simulations fail at both levels in the first
 cycles from a random start, where RTL assertions of the modules that stay
 RTL are checked before the synchronized reset reaches them.
 
-Not done: no run was repeated with the pending list in place, and the top
-was not rebuilt against the final slice views (README, section 2).
+Run 018 repeated the slice's run with ``signoff/pending`` in place and
+ended in ``SIGNOFF OPEN``, with the same figures. Not done: the top's run
+was not repeated with the list, and the top was not rebuilt against the
+final slice views (README, section 2).

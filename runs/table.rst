@@ -363,6 +363,19 @@ gives the RTL's commit at the time of the run.
      - 5,544
      - 34,923
 
+   * - 018
+     - 2026-12-25
+     - cc874db
+     - 70e94f0
+     - bin_slice
+     - sign-off, pending list in place: OPEN
+     - -15.9
+     - -273
+     - -0.6
+     - 0
+     - 0
+     - 3,574
+     - 24,047
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
