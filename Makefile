@@ -54,7 +54,7 @@ SLICE_ENV   := LEVEL=bin_slice BUILD_DIR=$(SLICE)
 $(SLICE)/stamps/synth: FORCE designs/bin_slice.json $(SLICE_RTL) flow/common/synth.tcl flow/common/platform.tcl flow/bin_slice/setup.tcl
 	$(stamp)
 
-$(SLICE)/stamps/floorplan: FORCE $(COMMON_TCL) flow/bin_slice/setup.tcl flow/bin_slice/floorplan.tcl flow/sdc/bin_slice.sdc
+$(SLICE)/stamps/floorplan: FORCE $(COMMON_TCL) flow/bin_slice/setup.tcl flow/bin_slice/floorplan.tcl flow/sdc/bin_slice.sdc flow/bin_slice/pins.tcl
 	$(stamp)
 
 $(SLICE)/stamps/place: FORCE $(COMMON_TCL) flow/bin_slice/setup.tcl flow/bin_slice/place.tcl flow/sdc/bin_slice.sdc
@@ -125,6 +125,13 @@ $(SLICE)/placed/bin_slice_%.lib: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
 
 $(SLICE)/placed/bin_slice.lef: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract
 	$(call run,$(SLICE)/logs/placed_view_lef.log,$(SLICE_ENV) VIEW=lef CORNER=slow STAGE=3_place VIEW_DIR=$(SLICE)/placed $(OPENROAD) flow/common/abstract.tcl)
+
+# The slice's pin places, committed as flow/bin_slice/pins.tcl and read by
+# its floorplan. Rewrite them only with the top's floorplan in mind: the top
+# is routed to them.
+.PHONY: slice-pins
+slice-pins: $(SLICE)/3_place.odb
+	$(SLICE_ENV) DATABASE=$(SLICE)/3_place.odb OUTPUT=flow/bin_slice/pins.tcl $(OPENROAD) flow/bin_slice/write_pins.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-placed-views slice-check
 slice-synth:     $(SLICE)/1_synth.v

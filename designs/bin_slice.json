@@ -48,7 +48,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scattered",
+      "+test=large",
+      "+test=slots",
+      "+test=batches",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_both +seed=5",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

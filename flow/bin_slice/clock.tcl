@@ -16,8 +16,13 @@ set sram_clock_pin         clk
 # Margins in ps over the SDC's uncertainty. Every scan flop's SI is fed
 # straight from its neighbour's QN, so each ps of hold margin costs buffers
 # on most of the 4,400 shift paths: a 12 ps margin took 3,800 in the slice.
-set setup_margin_ps 5
-set hold_margin_ps  5
+# Run 016 (margins 5 and 5): setup -15.9 ps after routing, where global
+# route's estimate read -1.5 ps, and hold -0.6 ps at FF on shift paths. Slew
+# is repaired with a margin, since extraction read up to 332 ps on pins that
+# the estimate held under 320 ps.
+set setup_margin_ps 15
+set hold_margin_ps  7
+set slew_margin_pct 10
 
 # ----------------------------------------------------------------------------
 # Routing and fill

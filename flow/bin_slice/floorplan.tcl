@@ -48,9 +48,18 @@ set core_width [expr {$core_area / $core_height}]
 
 # Whole sites of two rows' worth keep the die on the cells' grid.
 set grid [expr {2 * $site_width}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $grid) * $grid}]
-puts [format "outline: cells %.1f um2, masks %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set derived_width [expr {ceil(($core_width + 2 * $core_margin) / $grid) * $grid}]
+puts [format "outline: cells %.1f um2, masks %.1f um2, derived die %.3f x %.3f um" \
+  $cell_area $macro_area $derived_width $die_height]
+
+# From RTL freeze the outline stands, since the top is built to it and the
+# pins lie on it; the derived width is a check that it still fits.
+set die_width $frozen_die_width
+if {abs($derived_width - $die_width) > 0.05 * $die_width} {
+  error [format "floorplan: derived width %.3f um is more than 5%% from the frozen %.3f um" \
+    $derived_width $die_width]
+}
+puts [format "outline: die %.3f x %.3f um (frozen)" $die_width $die_height]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -148,28 +157,21 @@ pdngen
 # Pins
 # ============================================================================
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# The pins stand where a placed slice put them (flow/bin_slice/pins.tcl,
+# written by make slice-pins), so that the top, which is routed to them, stays
+# valid from one slice run to the next. The clock enters at the middle of
+# the south edge, where the tree starts.
+source $flow_dir/bin_slice/pins.tcl
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $names
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "floorplan: pin [$bterm getName] is not placed by pins.tcl"
+  }
+  [lindex $bpins 0] setPlacementStatus FIRM
 }
-
-# The clock enters at the middle of the south edge, where the tree starts.
-set track_pitch 0.048
-set track_offset 0.012
-set clock_x [expr {round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.084} \
-  -force_to_die_boundary
-
-set mask_width [expr {double([[[lindex $masks 0] getMaster] getWidth]) / $units}]
-set north_left  [expr {$core_left + $mask_width + $mask_halo}]
-set north_right [expr {$core_right - $mask_width - $mask_halo}]
-
-set_io_pin_constraint -region bottom:* -pin_names [port_names [lsearch -all -inline -not $south_pins clk]]
-set_io_pin_constraint -region top:$north_left-$north_right -pin_names [port_names $north_pins]
-place_pins -hor_layers M4 -ver_layers M5
 
 # ============================================================================
 # Checks and database

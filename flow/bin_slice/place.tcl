@@ -27,8 +27,8 @@ buffer_ports -buffer_cell $buffer_cell
 # Global placement
 # ============================================================================
 
+# The pins are fixed in the floorplan.
 global_placement -skip_io -density $placement_density
-place_pins -hor_layers M4 -ver_layers M5
 global_placement -timing_driven -density $placement_density
 
 # ============================================================================

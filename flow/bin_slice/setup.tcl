@@ -33,6 +33,7 @@ set abc_target_ps    700
 set target_utilization  0.53
 set layout_growth       1.10
 set die_height          165.0
+set frozen_die_width    75.924
 set core_margin         1.08
 set mask_halo           2.0
 set mask_stack_gap      0.576
@@ -44,8 +45,8 @@ set max_routing_layer   M6
 # Pins
 # ----------------------------------------------------------------------------
 
-set south_pins  {clk rst_n bcast_* cfg_* scan_*}
-set north_pins  {drain_*}
+# South: clk rst_n bcast_* cfg_* scan_*; north: drain_*, between the masks.
+# Their places are in pins.tcl.
 
 # ----------------------------------------------------------------------------
 # Power grid

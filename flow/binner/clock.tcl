@@ -16,8 +16,12 @@ set sram_clock_pin         clk
 # Margins in ps over the SDC's uncertainty. Every scan flop's SI is fed
 # straight from its neighbour's QN, so each ps of hold margin costs buffers
 # on most of the 4,400 shift paths: a 12 ps margin took 3,800 in the slice.
-set setup_margin_ps 5
-set hold_margin_ps  5
+# Run 017 (margins 5 and 5): hold -5.0 ps at SS on ret_in into the west
+# return bank, setup -1.7 ps, and 201 pins over the 320 ps slew limit at SS
+# (up to 464 ps) on nets that the global-route estimate held under it.
+set setup_margin_ps 10
+set hold_margin_ps  10
+set slew_margin_pct 25
 
 # ----------------------------------------------------------------------------
 # Routing and fill

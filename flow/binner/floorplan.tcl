@@ -87,17 +87,22 @@ proc on_track {value} {
 
 set row_bottom [expr {$edge_margin + $south_band}]
 set row_top    [expr {$row_bottom + $slice_height}]
-set x $edge_margin
+# Each origin steps from the last by the slice and its gap, rounded down to
+# the track pitch, so that no channel grows past its width.
+proc step_on_track {value} {
+  return [expr {floor($value / $::track_pitch + 1e-6) * $::track_pitch}]
+}
+set x [on_track $edge_margin]
 foreach slice $slices gap [list $slice_channel $centre_column $slice_channel 0] {
-  place_macro -macro_name [$slice getName] -location [list [on_track $x] [on_track $row_bottom]] \
+  place_macro -macro_name [$slice getName] -location [list $x [on_track $row_bottom]] \
     -orientation R0
   $slice setPlacementStatus FIRM
   if {$gap == $centre_column} {
     set column_left [expr {$x + $slice_width}]
   }
-  set x [expr {$x + $slice_width + $gap}]
+  set x [expr {$x + [step_on_track [expr {$slice_width + $gap}]]}]
 }
-set column_right [expr {$column_left + $centre_column}]
+set column_right [expr {double([lindex [[lindex $slices 2] getLocation] 0]) / $units}]
 
 # The tail table stands along the column's west side with its pins east,
 # the state table at the column's south end with its pins west.

@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 set pclk_chains [expr {max(1, round($scan_chain_count * double([dict get $clock_flops pclk]) /
                                     ([dict get $clock_flops clk] + [dict get $clock_flops pclk])))}]
+# The SDC times scan port 7 alone on pclk.
+if {$pclk_chains != 1} {
+  error "scan: the pclk registers would take $pclk_chains chains; the SDC times one (port 7) on pclk"
+}
 set clk_chains [expr {$scan_chain_count - $pclk_chains}]
 
 set domains [dict create clk {{} {}} pclk {{} {}}]

@@ -148,7 +148,7 @@ set_clock_wire_rc
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 detailed_placement

@@ -31,7 +31,7 @@ report_stage 5_1_groute_before_repair
 # The repaired design is routed again from scratch: incremental global
 # routing during hold repair at the top stopped on a corrupt edge count
 # (GRT-0228, usage 65525 of 3300).
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 detailed_placement

@@ -123,7 +123,9 @@ proc port_net {block port} {
 
 # The port buffers of flow placement stay: scan_in gets one once it has
 # loads, and the chain's end takes the place of the tie that drove the
-# scan_out buffer, since the RTL ties scan_out low.
+# scan_out buffer, since the RTL ties scan_out low. Where buffer_ports left
+# a tied scan_out without a buffer, the chain's end gets one of its own, so
+# that the port never loads the last flop's functional net.
 proc connect_chain {flops scan_in scan_out index} {
   set block [ord::get_db_block]
   set net [port_net $block $scan_in]
@@ -156,7 +158,15 @@ proc connect_chain {flops scan_in scan_out index} {
   } else {
     set tie_net $output_net
     $bterm disconnect
-    $bterm connect $net
+    set master [[ord::get_db] findMaster $::buffer_cell]
+    set inst [odb::dbInst_create $block $master scan_out_buffer$index]
+    set port_net [odb::dbNet_create $block scan_out_buffered$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
   }
 
   if {$tie_net eq "NULL" || [llength [$tie_net getBTerms]] > 0} {

@@ -145,6 +145,10 @@ proc report_stage {stage} {
       set tap_area [expr {$tap_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] ||
+        [string match FILLER* [$master getName]]} {
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $area}]
     set name [$master getName]

@@ -110,19 +110,33 @@ set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$pclk_outside -min 0           $apb_outputs
 
 # ============================================================================
-# Scan chains (clk)
+# Scan chains
 # ============================================================================
 
-# Scan ports are timed on clk, so every chain begins and ends on a clk register.
-# In func the tester holds them still; half the clk period keeps them timed.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set scan_budget  [expr {$clk_period / 2.0}]
+# Each chain's ports are timed on the clock of its registers. The top's pclk
+# registers form one chain on scan port 7 (the top's placement stage stops if
+# they would need more); every other chain, the slices' included, is on clk.
+# In func the tester holds the ports still; half of each clock's period keeps
+# them timed.
+set clk_scan_inputs  {}
+set clk_scan_outputs {}
+for {set bit 0} {$bit < 40} {incr bit} {
+  if {$bit != 7} {
+    lappend clk_scan_inputs  "scan_in\[$bit\]"
+    lappend clk_scan_outputs "scan_out\[$bit\]"
+  }
+}
+set scan_budget      [expr {$clk_period / 2.0}]
+set pclk_scan_budget [expr {$pclk_period / 2.0}]
 
-set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$clk_outside -min 0            $scan_inputs
-set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$clk_outside -min 0            $scan_outputs
+set_input_delay  {*}$clk_outside  -max $scan_budget      [get_ports $clk_scan_inputs]
+set_input_delay  {*}$clk_outside  -min 0                 [get_ports $clk_scan_inputs]
+set_output_delay {*}$clk_outside  -max $scan_budget      [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_outside  -min 0                 [get_ports $clk_scan_outputs]
+set_input_delay  {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[7]}]
+set_input_delay  {*}$pclk_outside -min 0                 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0                 [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Exceptions

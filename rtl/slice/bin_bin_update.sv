@@ -190,9 +190,19 @@ module bin_bin_update (
     assign mask_addr[8*m +: 8] = first ? e1_addr[B] : (second ? e2_addr[B] : drain_read_tile[8:1]);
     assign mask_wd[64*m +: 64] = first ? e1_data[B] : (mask_rd[64*m +: 64] | e2_mask[B]);
 
+    // The checks start once the reset has been seen: from a random start the
+    // state means nothing until the synchronized reset has reached it. The
+    // flag serves the assertions only, which synthesis ignores.
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // One user a cycle for each mask
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (32'(first) + 32'(second) + 32'(reader) <= 1);
       end
     end

@@ -358,8 +358,18 @@ module bin_axi_write (
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen: from a random start the
+  // state means nothing until the synchronized reset has reached it. The
+  // flag serves the assertions only, which synthesis ignores.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(push && !load && issue_count == 2'd2))
         else $error("issue queue overflow");
       assert (!(response && outstanding == 6'd0 && !push))

@@ -329,8 +329,18 @@ module bin_broadcast (
 
   // Each primitive held in cycle 0 is on both copies in cycle 2, so the slice
   // input registers take it at the third edge after its transfer.
+  // The checks start once the reset has been seen: from a random start the
+  // state means nothing until the synchronized reset has reached it. The
+  // flag serves the assertions only, which synthesis ignores.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert ((bcast_valid[0] & bcast_prim[0]) == held_trace[1])
         else $error("west broadcast of a primitive not two cycles after bin_geom_in");
       assert ((bcast_valid[1] & bcast_prim[1]) == held_trace[1])

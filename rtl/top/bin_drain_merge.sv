@@ -342,8 +342,18 @@ module bin_drain_merge (
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen: from a random start the
+  // state means nothing until the synchronized reset has reached it. The
+  // flag serves the assertions only, which synthesis ignores.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(flush_valid && !sweep_done && frame_count == 4'd8))
         else $error("frame-end queue overflow");
       assert (!(sweep_done && !sweeping))

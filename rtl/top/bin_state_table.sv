@@ -219,8 +219,18 @@ module bin_state_table (
     end
   end
 
+  // The checks start once the reset has been seen: from a random start the
+  // state means nothing until the synchronized reset has reached it. The
+  // flag serves the assertions only, which synthesis ignores.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(held_prim && state_write))
         else $error("state table read and written in one cycle");
       assert (!(retire && queue_count == 3'd0))

@@ -508,8 +508,18 @@ module bin_tail_update (
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen: from a random start the
+  // state means nothing until the synchronized reset has reached it. The
+  // flag serves the assertions only, which synthesis ignores.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert ({1'b0, queue_count} + {2'd0, push_count} <= 4'd4 + {3'd0, list_take})
         else $error("write pushed into a full write queue");
       assert (!(list_take && queue_count == 3'd0))
