@@ -130,6 +130,17 @@ foreach entry $sram_clocks {
   $iterm connect $best
   puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
     $sram_clock_pin [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  # An SRAM's clock pin (25 fF at the top) loads its leaf as much as twenty
+  # registers, which slowed the leaf's edge past the clock-pin slew limit
+  # (71 ps at TT in run 017). Where the level names a buffer, the pin gets one.
+  if {$sram_clock_buffer ne ""} {
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell ${sram_clock_buffer}_ASAP7_75t_$primary_tag \
+      -load_pins [get_pins $name/$sram_clock_pin] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  }
 }
 
 # ============================================================================
