@@ -122,7 +122,7 @@ section 2.2 of the specification.
    * - ``scan_in[39:0]``
      - in
      - shift
-     - Chain inputs: bits 7:0 top chains, bits 8k+15:8k+8 chains of slice k
+     - Chain inputs: bits 7:0 top chains (bit 7 the ``pclk`` registers' chain), bits 8k+15:8k+8 chains of slice k
    * - ``scan_out[39:0]``
      - out
      - shift

@@ -201,7 +201,9 @@ logic and the wire to the first or from the last register. ``rst_n`` and
      - 450 ps
      - Credit and merge registers
 
-Scan ports have 5 ns budgets in ``shift`` at both levels.
+Scan ports have 5 ns budgets in ``shift`` at both levels. The top's ``pclk``
+registers form one chain on scan port 7, whose ports are timed on ``pclk``
+with half its period. Every other chain is timed on ``clk``.
 
 2.3 Resets
 ----------
@@ -535,9 +537,15 @@ area.
      - 442 x 221
 
 The channels between slices 0 and 1 and between slices 2 and 3 are 12 um
-wide as drawn in the script, and the centre column is 107.00 um. The slices'
-origins are rounded to the M5 track pitch, which widens the first channel to
-12.01 um (section 10 lists it as open).
+wide as drawn in the script, and the centre column is 107.00 um. Each slice's
+origin steps from the last by the slice's width and its gap rounded down to
+the M5 track pitch, so no channel is wider than drawn.
+
+From RTL freeze the slice's outline and pins stand still. The floorplan
+places every pin from ``flow/bin_slice/pins.tcl``, which ``make slice-pins``
+writes from a placed slice, and the outline is the frozen 75.924 x 165 um,
+which the floorplan checks against the derived width. The top is routed to
+these pins, so a later slice run that keeps them keeps the top valid.
 
 9. Power, clock tree and scan
 =============================
@@ -573,6 +581,22 @@ The RTL is frozen at the RTL of commit 70e94f0, after the first routed runs
 of both levels and their sign-off runs had been read. A later RTL change
 needs a reason from a report, a review or a failing test, and coverage runs
 in the landing checks from here on.
+
+The changes since freeze are listed in the table below.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - 211ecd1
+     - The assertions of eight modules are checked only once the module's
+       reset has been seen (a simulation-only flag, which synthesis removes)
+     - The gate-level runs of sign-off runs 016 and 017 start from random
+       and all-ones states, and the assertions fired in the first cycle,
+       before the synchronized reset reached the registers
 
 The first sign-off pass left these items open. Each stands in the pending
 list with its figure.

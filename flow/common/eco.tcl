@@ -1,12 +1,7 @@
 # ============================================================================
-# eco.tcl  Timing report and repair on the routed database
+# eco.tcl  Timing repair and reroute on the routed database
 # ============================================================================
 
-# The routed layout's timing is reported with extracted parasitics and the
-# layout passes on unchanged. The repair below runs only with ECO_REPAIR=1:
-# in run 013 incremental global routing could not restore the routed nets'
-# guides (GRT-0304), and detailed routing then met 785,448 violations in the
-# slice and over a million at the top, so it is not part of the flow yet.
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/common/built.tcl
 
@@ -18,32 +13,50 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file mkdir $build_dir/reports
 
 # ============================================================================
 # Extracted timing
 # ============================================================================
 
-# The stage's database is written first, since extraction drops the
-# router's patches.
-save_stage 5_3_eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 5_3_eco_before
-
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/reports/5_3_eco_hold_$corner.txt
-  report_checks -corner $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
-    > $build_dir/reports/5_3_eco_setup_$corner.txt
+# Extraction rewrites every routed wire and drops the router's patches, so
+# the routed database is extracted in a session of its own and this one
+# reads the SPEF. Parasitics are read back from SPEF, never taken straight
+# from extract_parasitics: with two corners loaded, the direct result put
+# setup over 100 ps away from the value that sign-off reads.
+proc extract_to_spef {odb spef} {
+  exec openroad -threads [thread_count] -no_init -no_splash -exit << "
+    read_db $odb
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+  " >@ stdout 2>@ stderr
+  read_spef $spef
 }
 
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
+      > $::build_dir/reports/${stage}_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
+      > $::build_dir/reports/${stage}_hold_$corner.txt
+  }
+}
+
+extract_to_spef $build_dir/5_route.odb $build_dir/5_3_eco_before.spef
+report_stage 5_3_eco_before
+report_corners 5_3_eco_before
+
+# ECO_REPAIR=0 passes the routed layout on unchanged.
 set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
-if {!$misses || ![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+set enabled [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$misses || !$enabled} {
   puts "eco: the routed layout stands unchanged"
+  save_stage 5_3_eco
   exit
 }
 
 # ============================================================================
-# Net snapshot
+# Snapshot
 # ============================================================================
 
 proc net_pins {} {
@@ -55,51 +68,103 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] \
+        [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
 }
 
-set before [net_pins]
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set words {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend words [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $words
+}
+
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Repair reads the extracted parasitics; nets that it changes are estimated.
-remove_fillers
+# Nets that the repair changes are estimated from their Steiner trees, and
+# the rest keep their extracted parasitics. Rebuffering is left out because
+# it builds its trees from the global routes, and the routes restored from
+# the guides are not complete for every net (RSZ-0074).
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin $eco_margin_ps
-repair_timing -hold -hold_margin $eco_margin_ps -max_buffer_percent 5
+est::set_parasitics_src placement
+
+repair_timing -setup -repair_tns 100 -setup_margin $eco_margin_ps -skip_buffering
+repair_timing -hold -hold_margin $eco_margin_ps -max_buffer_percent 1
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Cells that kept their master are locked, so only new and resized cells
+# move.
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $added cells added, $resized resized"
+
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ============================================================================
-# Reroute of the touched nets
+# Global route of the changed nets
 # ============================================================================
 
-set after [net_pins]
-set touched 0
-dict for {name terms} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+# A net is rerouted when any of its pins changed, moved or now lies on a
+# cell of another master.
+set changed 0
+dict for {name terms} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
     continue
   }
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
+  incr changed
 }
-puts "eco: $touched nets rerouted"
+puts "eco: $changed nets with changed pins"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 
 # ============================================================================
 # Fill and detailed route
 # ============================================================================
 
+# Fill goes in ahead of the router, which must see the decaps' M1. The
+# untouched rows get back the fillers that they had.
 set fillers {}
 foreach flavour $vt_flavours {
   foreach name $filler_cells {
@@ -110,8 +175,40 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+set wires_before [dict create]
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [wire_signature $net]
+}
+
+# The router keeps the existing wires, but its first two passes still visit
+# the whole block, so an ECO costs about as much as those passes.
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || ![design_is_routed]} {
+  error "eco: detailed routing left $violations violations or open nets"
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets rerouted, $violations routing violations"
+
 global_connect
 save_stage 5_3_eco
+
+# ============================================================================
+# Extracted timing after the repair
+# ============================================================================
+
+# The stage's database is written already, so extraction may alter it here.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+read_spef $build_dir/5_3_eco.spef
+report_stage 5_3_eco
+report_corners 5_3_eco

@@ -85,6 +85,13 @@ proc read_constraints {} {
   }
 
   source $::platform_dir/setRC.tcl
+
+  # The flow's own fanout limit, where the level sets one: neither Liberty
+  # nor the SDC limits fanout, and extraction read the far loads of the
+  # slice's 100-load enable nets over the slew limit (run 019).
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -79,6 +79,21 @@ proc flat_read_constraints {sdc mode} {
     flat_fail "$sdc: $message"
   }
   set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, which left 1,155 registers untimed in shift. Here scan_en is
+  # held at the scan flip-flops' SE pins instead of at the port, and the
+  # gates see it as a signal.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                   -filter "lib_pin_name == SE"]
+    if {[llength $enables] == 0} {
+      flat_fail "no scan flip-flop found for the shift case"
+    }
+    set_case_analysis 1 $enables
+  }
+
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
   set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 }
