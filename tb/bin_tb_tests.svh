@@ -79,9 +79,9 @@
       beat_cycles.delete();
     endfunction
 
-    // Cycles from the acceptance of the first of 'count' copies of a box,
-    // alone in their frame, to the first entry write of the slowest slice
-    task entry_latency(input bin_rect_t box, input int count, input int slot, output int cycles);
+    // Cycles from the acceptance of the first of a frame's boxes, alone in
+    // their frame, to the first entry write of the slowest slice
+    task frame_latency(input bin_rect_t boxes[$], input int slot, output int cycles);
       longint unsigned first [4];
       bit              seen [4];
       longint unsigned slowest;
@@ -92,8 +92,8 @@
       l2.entry_lists.delete();
       record_beats      = 1'b1;
       l2.record_entries = 1'b1;
-      repeat (count) begin
-        stream.add_primitive(box, slot);
+      foreach (boxes[i]) begin
+        stream.add_primitive(boxes[i], slot);
       end
       stream.flush();
       wait_sent();
@@ -123,6 +123,14 @@
         end
       end
       cycles = int'(slowest - beat_cycles[0]);
+    endtask
+
+    task entry_latency(input bin_rect_t box, input int count, input int slot, output int cycles);
+      bin_rect_t boxes[$];
+      repeat (count) begin
+        boxes.push_back(box);
+      end
+      frame_latency(boxes, slot, cycles);
     endtask
 
     // Within a tenth of the figure that the slice rates give
@@ -331,6 +339,77 @@
       stream.flush();
     endtask
 
+    // Boxes that touch each side of a rectangle, or miss it by one pixel
+    function void edge_boxes(bin_rect_t rect, int slot);
+      for (int touch = 0; touch < 2; touch++) begin
+        stream.add_primitive(make_rect(rect.x0 + 20, rect.y0 - 40 + touch, rect.x0 + 70, rect.y0 - 1 + touch), slot);
+        stream.add_primitive(make_rect(rect.x0 + 20, rect.y1 + 1 - touch, rect.x0 + 70, rect.y1 + 40 - touch), slot);
+        stream.add_primitive(make_rect(rect.x0 - 40 + touch, rect.y0 + 20, rect.x0 - 1 + touch, rect.y0 + 70), slot);
+        stream.add_primitive(make_rect(rect.x1 + 1 - touch, rect.y0 + 20, rect.x1 + 40 - touch, rect.y0 + 70), slot);
+      end
+    endfunction
+
+    // Inclusive edge contacts for each rectangle of the state word. In the
+    // first placement every touching edge lies in an odd tile, in the second
+    // every missed edge lies in an even one, so that a box edge misread by
+    // one tile in either direction changes the kept tiles.
+    task rectangle_edges();
+      bin_rect_t  places [2];
+      bin_rect_t  rects [4];
+      logic [3:0] enable;
+      places[0] = make_rect(97, 97, 350, 350);
+      places[1] = make_rect(1089, 577, 1342, 830);
+      for (int r = 0; r < 4; r++) begin
+        foreach (rects[i]) begin
+          rects[i] = make_rect(0, 0, 0, 0);
+        end
+        rects[r]           = places[0];
+        rects[(r + 1) % 4] = places[1];
+        enable             = 4'((1 << r) | (1 << ((r + 1) % 4)));
+        stream.state(state_word(screen_box(), rects, enable, 1'b1, 24 + r, 5'b00000));
+        edge_boxes(places[0], 24 + r);
+        edge_boxes(places[1], 24 + r);
+      end
+      stream.flush();
+    endtask
+
+    // A run of touches of one tile costs a cycle each, as first touches of as
+    // many tiles do (Specification, section 4.4). Each box holds one tile of
+    // each bank in every slice.
+    task run_latency();
+      bin_rect_t left;
+      bin_rect_t middle;
+      bin_rect_t right;
+      int        run;
+      int        firsts;
+      left   = make_rect(0, 0, 127, 63);
+      middle = make_rect(128, 0, 255, 63);
+      right  = make_rect(256, 0, 383, 63);
+      frame_latency('{left, left, middle}, 0, run);
+      frame_latency('{left, right, middle}, 0, firsts);
+      note($sformatf("run of one tile: %0d cycles, first touches: %0d cycles", run, firsts));
+      if (run > firsts) begin
+        fail($sformatf("a run of one tile takes %0d cycles to the first entry, first touches take %0d",
+                       run, firsts));
+      end
+    endtask
+
+    // Screens taller than 64 tiles, with boxes across the bottom edge
+    task tall_screen(input int width, input int height);
+      int bottom;
+      bottom = TILE_PIXELS * height;
+      wait_quiet();
+      set_screen(width, height);
+      stream.state(scissor_state(28, whole_range()));
+      stream.add_primitive(whole_range(), 28);
+      stream.add_primitive(make_rect(0, 2040, 100, 2100), 28);
+      stream.add_primitive(make_rect(10, bottom - 200, 200, min2(bottom + 50, 4095)), 28);
+      stream.add_primitive(make_rect(0, bottom - 32, 31, bottom - 1), 28);
+      stream.add_primitive(make_rect(40, min2(bottom, 4095), 90, 4095), 28);
+      random_boxes(12, 28);
+      stream.flush();
+    endtask
+
     task test_large();
       bin_rect_t none;
       bin_rect_t empty;
@@ -424,6 +503,12 @@
         end
         stream.flush();
       end
+
+      // Edge contacts, runs of one tile and tall screens
+      rectangle_edges();
+      run_latency();
+      tall_screen(16, 100);
+      tall_screen(8, 128);
       end_checks("large");
     endtask
 
