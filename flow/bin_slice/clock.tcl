@@ -12,7 +12,7 @@ set clock_buffer_sizes     {BUFx4 BUFx6f BUFx8 BUFx12f}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 set sram_clock_pin         clk
-set sram_clock_buffer      {}
+set sram_clock_buffer      BUFx4
 
 # Margins in ps over the SDC's uncertainty. Every scan flop's SI is fed
 # straight from its neighbour's QN, so each ps of hold margin costs buffers
