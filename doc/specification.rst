@@ -515,8 +515,8 @@ apart. The top's height follows from the slices' height and the two bands,
 the outline is 2:1, and the centre column takes the width that the four
 slices and the two 12 um channels leave, at least 100 um.
 
-The routed outlines are listed in the table below (runs 014 and 015 of the
-run table). The top's utilization counts the slices and tables as placed
+The routed outlines are listed in the table below (sign-off runs 024 and
+025 of the run table). The top's utilization counts the slices and tables as placed
 area.
 
 .. list-table:: Outlines at RTL freeze
@@ -529,11 +529,11 @@ area.
      - Plan (um)
    * - ``bin_slice``
      - 75.924 x 165.000
-     - 53.5%
+     - 53.6%
      - 76 x 165
    * - ``binner``
      - 439.020 x 219.510 (2:1)
-     - 64.0%
+     - 64.2%
      - 442 x 221
 
 The channels between slices 0 and 1 and between slices 2 and 3 are 12 um
@@ -598,17 +598,15 @@ The changes since freeze are listed in the table below.
        and all-ones states, and the assertions fired in the first cycle,
        before the synchronized reset reached the registers
 
-The first sign-off pass left these items open. Each stands in the pending
-list with its figure.
+The second pass (runs 019 to 025) signed off the slice. The top's sign-off
+leaves these items open, each listed in the pending list with its figure.
 
-- Hold at the fast corner misses by a few ps in the slice and by up to
-  60 ps at the top's port registers, and setup in the slice by 16 ps, since
-  the timing ECO on the routed layout does not work yet (run 013).
-- The first plain channel is 12.01 um, 10 nm over its limit, from rounding
-  the slices' origins to the track pitch.
-- Eight signal pins in the slice exceed the 320 ps slew limit by up to
-  12 ps, and the slice's scan outputs leave their last register with no
-  port buffer, since chains are stitched after the ports are buffered.
+- Thirty pins of the broadcast state bus exceed the 320 ps slew limit at
+  SS by up to 41 ps.
+- The west return bank's registers arrive up to 93 ps from the mean of the
+  port registers, against a 47 ps window.
+- The VSS drop reaches 2.61% against 2.5% once each slice counts with its
+  own power.
 
 11. Changes from the plan
 =========================

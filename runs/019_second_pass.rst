@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 019_second_pass.rst  Slice runs 019 to 024 and the routed ECO
+.. 019_second_pass.rst  Runs 019 to 025 and the routed ECO
 .. ============================================================================
 
 ===================================
-Runs 019 to 024: second slice pass
+Runs 019 to 025: second pass
 ===================================
 
 Cause
@@ -102,3 +102,47 @@ costs about half a full route.
 Run 013's hold figure of -11.3 ps was read from extract_parasitics with two
 corners loaded, which gives wrong slacks on this flow. The SPEF read back
 gives -0.8 ps for the same database.
+
+Top
+===
+
+Run 021 is the top from floorplan to GDS with the flow of commit 0daf85a
+(scan port 7 on ``pclk``, channels stepped down to the track pitch, the
+state and tail tables' clock pins buffered, margins of 10 ps for setup and
+hold and 25% for slew). It read the slice views of run 020 through
+detailed routing and those of run 023 from its ECO stage on. The LEF of
+both is identical, so the routing holds. Detailed routing took 78 min on
+eight threads. The ECO stage found setup -11.5 ps and hold -9.2 ps, added
+41 cells, resized 4, rerouted 132 nets and ended with no violation, in
+61 min.
+
+Sign-off run 025 passed 26 checks, among them slack (setup +3.7 ps, hold
++1.7 ps), DRC, LVS, routing, crossings, gate-level simulation, the slice's
+macro views and levels, which run 017 had failed. It failed on three:
+
+.. list-table:: Top sign-off misses, run 025
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Check
+     - Figure
+     - Cause
+   * - electrical, slew at SS
+     - 30 pins, worst 361 ps (limit 320)
+     - input buffers of the broadcast state bus driving the south band
+   * - clocks, port skew
+     - 52 of 908 registers, worst 93 ps at SS (window 47 ps)
+     - the west return bank, farthest from the clock entry
+   * - ir, VSS
+     - 2.61% (limit 2.5%)
+     - each slice now counts with its own power, 158 mW in all
+
+Run 017 had failed on 201 slew pins (464 ps), 441 LVS opens, the slice's
+LEF, hold -5.0 ps, clock-pin slew, a scan-chain crossing and gate-level
+simulation. The own ``make targets`` passes (channels 11.96 um, slice trees
+-27.4 ps at SS and +20.2 ps at FF against the top's), and the scan shift
+and four-state reset simulations pass on runs 021 and 023.
+
+Not done: the top was not rebuilt against run 023's views from its
+floorplan, ``make handoff`` and ``make signoff`` were not run end to end,
+and no second top run tried the fixes for the three misses.

@@ -376,6 +376,71 @@ gives the RTL's commit at the time of the run.
      - 0
      - 3,574
      - 24,047
+   * - 019
+     - 2026-12-25
+     - d8857b0
+     - 211ecd1
+     - bin_slice
+     - sign-off: FAIL (slew)
+     - +10.5
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 3,605
+     - 24,526
+   * - 022
+     - 2026-12-25
+     - 0daf85a
+     - 211ecd1
+     - bin_slice
+     - run 020 after the ECO, sign-off: FAIL (clock-pin slew)
+     - +22.0
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 3,542
+     - 24,718
+   * - 024
+     - 2026-12-25
+     - ed19363
+     - 211ecd1
+     - bin_slice
+     - run 023, sign-off: PASS
+     - +20.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,581
+     - 25,249
+   * - 021
+     - 2026-12-25
+     - 0daf85a
+     - 211ecd1
+     - binner
+     - final, after the ECO
+     - +4.5
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 5,724
+     - 37,013
+   * - 025
+     - 2026-12-25
+     - 0daf85a
+     - 211ecd1
+     - binner
+     - run 021, sign-off: FAIL (slew, port skew, IR)
+     - +3.7
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 5,724
+     - 37,013
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
@@ -414,3 +479,5 @@ of cells.
      - 013_routed_eco.rst
    * - 014 to 017
      - 014_first_signoff.rst
+   * - 019 to 025
+     - 019_second_pass.rst

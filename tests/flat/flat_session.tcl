@@ -86,8 +86,14 @@ proc flat_read_constraints {sdc mode} {
   # gates see it as a signal.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
-                   -filter "lib_pin_name == SE"]
+    set enables {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                   -filter "lib_pin_name == SE"] {
+      # Spare flip-flops have SE tied low
+      if {![string match *spare_* [get_full_name $pin]]} {
+        lappend enables $pin
+      }
+    }
     if {[llength $enables] == 0} {
       flat_fail "no scan flip-flop found for the shift case"
     }
