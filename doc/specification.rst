@@ -605,8 +605,8 @@ leaves these items open, each listed in the pending list with its figure.
   SS by up to 41 ps.
 - The west return bank's registers arrive up to 93 ps from the mean of the
   port registers, against a 47 ps window.
-- The VSS drop reaches 2.61% against 2.5% once each slice counts with its
-  own power.
+- The VSS drop reaches 2.61% against 2.5% at the top, with the grid and
+  bumps that read 1.39% before the slice was signed off.
 
 11. Changes from the plan
 =========================

@@ -135,7 +135,8 @@ macro views and levels, which run 017 had failed. It failed on three:
      - the west return bank, farthest from the clock entry
    * - ir, VSS
      - 2.61% (limit 2.5%)
-     - each slice now counts with its own power, 158 mW in all
+     - not traced; the top's power reads 158 mW against 38.2 mW in run 017,
+       with the same grid and bumps
 
 Run 017 had failed on 201 slew pins (464 ps), 441 LVS opens, the slice's
 LEF, hold -5.0 ps, clock-pin slew, a scan-chain crossing and gate-level
