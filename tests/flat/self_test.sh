@@ -69,11 +69,13 @@ grep -q 'func 500 ' "$out/inputs/binner.sdc" || { echo "self_test: the clk perio
 grep -q 'set_output_delay .*geometry_outputs' "$out/inputs/binner.sdc" \
   && { echo "self_test: the geom_ready output delays were not removed"; exit 1; }
 
-# The first top net that enters slice 0 loses its parasitics
-awk '
+# The first top net that enters slice 0 loses its parasitics. A SPEF with a
+# name map names the instance by its index.
+slice_index=$(awk '$1 ~ /^\*[0-9]+$/ && $2 == "u_slice0" { print $1; exit }' "$top_spef")
+awk -v slice="${slice_index:-u_slice0}" '
   /^\*D_NET / { held = $0 "\n"; holding = 1; next }
   holding { held = held $0 "\n" }
-  holding && /^\*I u_slice0:/ && !dropped { drop = 1 }
+  holding && ($2 ~ "^u_slice0:" || index($2, slice ":") == 1) && $1 == "*I" && !dropped { drop = 1 }
   holding && /^\*END/ { if (!drop) printf "%s", held; else dropped = 1; holding = 0; drop = 0; next }
   !holding { print }
 ' "$top_spef" > "$out/inputs/top.spef"
