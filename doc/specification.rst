@@ -559,8 +559,12 @@ The top is fed from flip-chip bumps on a 50 um array for each rail, with the
 VSS array offset by 25 um in both directions from the VDD array, and a 16 um
 pad on each bump. The M8 and M9 straps (1.6 um wide) repeat every 10.8 um, so
 every pad lands on at least one strap of its own rail. Sign-off feeds each
-rail at every M9 strap of that rail under each of its pads, at the pad's
-centre line (``make bumps`` writes the points from the floorplan).
+rail along every M9 strap of that rail under each of its pads, at points one
+strap width apart over the strap's whole overlap with the pad (``make
+bumps`` writes the points from the floorplan). Fed at the pad's centre line
+alone, a single 1.6 um square took up to 13 mA, and the VSS drop read 2.61%
+(run 025); fed over the overlap, the same layout reads 1.51% for VSS and
+1.48% for VDD (run 026).
 
 Each slice builds its own tree from its ``clk`` pin at the middle of its south
 edge. The top drives the four slice clock pins and its own registers from the

@@ -5,7 +5,7 @@
 # Writes signoff/binner.power.toml from the top's floorplan: each supply
 # bump stands on a 50 um array of its own rail, VSS offset by half the pitch
 # in both directions, and feeds every M9 strap of its net under its 16 um
-# pad at the pad's centre line.
+# pad along their whole overlap.
 source [file dirname [file normalize [info script]]]/session.tcl
 
 read_db $build_dir/2_floorplan.odb
@@ -62,11 +62,21 @@ foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] {
         if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
           continue
         }
-        # A vertical strap is fed at the pad's row, a horizontal one at its column.
+        # The pad contacts the strap over their whole overlap: a vertical
+        # strap is fed on its centre line at points one strap width apart
+        # along the pad's height, a horizontal one along the pad's width.
         if {$sy1 - $sy0 > $sx1 - $sx0} {
-          lappend points [list [expr {($sx0 + $sx1) / 2}] $y]
+          set step [expr {$sx1 - $sx0}]
+          set centre [expr {($sx0 + $sx1) / 2}]
+          for {set t [expr {$y0 + $step / 2}]} {$t < $y1} {set t [expr {$t + $step}]} {
+            lappend points [list $centre $t]
+          }
         } else {
-          lappend points [list $x [expr {($sy0 + $sy1) / 2}]]
+          set step [expr {$sy1 - $sy0}]
+          set centre [expr {($sy0 + $sy1) / 2}]
+          for {set t [expr {$x0 + $step / 2}]} {$t < $x1} {set t [expr {$t + $step}]} {
+            lappend points [list $t $centre]
+          }
         }
         set fed 1
       }
@@ -91,7 +101,7 @@ puts $handle ""
 puts $handle "# Written by flow/common/bumps.tcl (make bumps) from the top's floorplan:"
 puts $handle [format "# %d VDD and %d VSS bumps, %.0f um apart on each rail, %.0f um pads, fed at" \
   [dict get $bump_count VDD] [dict get $bump_count VSS] $bump_pitch $pad_size]
-puts $handle "# every M9 strap of the rail under each pad. Do not edit by hand."
+puts $handle "# every M9 strap of the rail along its overlap with each pad. Do not edit by hand."
 puts $handle ""
 puts $handle "\[power\]"
 dict for {net points} $sources {
