@@ -69,7 +69,7 @@ $(SLICE)/stamps/groute: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_sli
 $(SLICE)/stamps/route: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/route.tcl flow/sdc/bin_slice.sdc
 	$(stamp)
 
-$(SLICE)/stamps/eco: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/eco.tcl flow/sdc/bin_slice.sdc
+$(SLICE)/stamps/eco: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/eco.tcl flow/bin_slice/eco.tcl flow/sdc/bin_slice.sdc
 	$(stamp)
 
 $(SLICE)/stamps/final: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/bin_slice.sdc
@@ -175,7 +175,7 @@ $(TOP)/stamps/groute: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock
 $(TOP)/stamps/route: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/route.tcl flow/sdc/binner.sdc
 	$(stamp)
 
-$(TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/eco.tcl flow/sdc/binner.sdc
+$(TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/eco.tcl flow/binner/eco.tcl flow/sdc/binner.sdc
 	$(stamp)
 
 $(TOP)/stamps/final: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/binner.sdc

@@ -20,9 +20,12 @@ set sram_clock_buffer      BUFx4
 # Run 017 (margins 5 and 5): hold -5.0 ps at SS on ret_in into the west
 # return bank, setup -1.7 ps, and 201 pins over the 320 ps slew limit at SS
 # (up to 464 ps) on nets that the global-route estimate held under it.
+# Run 025 (slew margin 25%): 30 pins of the broadcast state bus's long
+# south-band nets up to 361 ps; the margin is now 40%, and the repair on the
+# routed database takes the rest.
 set setup_margin_ps 10
 set hold_margin_ps  10
-set slew_margin_pct 25
+set slew_margin_pct 40
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -31,6 +31,40 @@ place_pins -hor_layers {M4 M6} -ver_layers M5
 global_placement -timing_driven -density $placement_density
 
 # ============================================================================
+# Return banks
+# ============================================================================
+
+# The return pipe's registers stay between return_bank_span's bounds, where
+# the register tree is dense. In run 025 the placer put 26 bits' registers
+# at the east end of the north band, whose leaves the tree reached up to
+# 93 ps after the mean of the port registers (the window is 47 ps), and 12
+# at the west end (+40 ps). Registers beyond a bound move onto it; the
+# legalization below spreads them.
+set units [[$block getTech] getDbUnitsPerMicron]
+lassign $return_bank_span span_west span_east
+set moved 0
+set banks 0
+foreach inst [$block getInsts] {
+  if {![string match {u_return_pipe.bank_*} [$inst getName]]} {
+    continue
+  }
+  incr banks
+  lassign [$inst getLocation] x y
+  set west [expr {round($span_west * $units)}]
+  set east [expr {round($span_east * $units) - [[$inst getMaster] getWidth]}]
+  set clamped [expr {min(max($x, $west), $east)}]
+  if {$clamped != $x} {
+    $inst setLocation $clamped $y
+    incr moved
+  }
+}
+if {$banks != 3 * 288} {
+  error "place: $banks return-bank registers found, 864 expected"
+}
+puts [format "place: %d of %d return-bank registers moved into x %.1f to %.1f um" \
+  $moved $banks $span_west $span_east]
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

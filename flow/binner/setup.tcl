@@ -38,6 +38,10 @@ set edge_margin        2.16
 set core_margin        1.08
 set macro_halo         2.0
 
+# The return pipe's registers stay within this span of x (um), where run
+# 025's register tree arrived within 20 ps of the port registers' mean.
+set return_bank_span   {80.0 300.0}
+
 set min_routing_layer   M2
 set max_routing_layer   M7
 

@@ -5,6 +5,15 @@
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/common/built.tcl
 
+# The level's ECO settings (eco.tcl beside its clock.tcl): a hold margin of
+# its own and a slew margin for the repair of slew and load on the extracted
+# wires. Without one, hold takes the setup margin and slew 10%.
+set eco_hold_margin_ps $eco_margin_ps
+set eco_slew_margin_pct 10
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
+
 open_built_stage 5_route
 
 set block [ord::get_db_block]
@@ -47,7 +56,10 @@ report_stage 5_3_eco_before
 report_corners 5_3_eco_before
 
 # ECO_REPAIR=0 passes the routed layout on unchanged.
-set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+puts "eco: before repair, setup [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1], $electrical slew, load or fanout violations"
+set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical > 0}]
 set enabled [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 if {!$misses || !$enabled} {
   puts "eco: the routed layout stands unchanged"
@@ -106,8 +118,12 @@ set pins_before [net_pins]
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Slew and load first: the routed wires of long nets read slower edges
+# than the global routes that the earlier repair saw (run 025 at the top:
+# 30 pins over the slew limit at SS).
+repair_design -slew_margin $eco_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $eco_margin_ps -skip_buffering
-repair_timing -hold -hold_margin $eco_margin_ps -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 1
 
 # ============================================================================
 # Legalization

@@ -98,6 +98,15 @@ proc flat_read_constraints {sdc mode} {
       flat_fail "no scan flip-flop found for the shift case"
     }
     set_case_analysis 1 $enables
+
+    # As a signal, scan_en needs an input delay, or the clock gates' test
+    # enables that it reaches stay unconstrained. It switches at the
+    # tester's rate like the scan ports, so it gets their budget: half the
+    # shift period, from the same reference as theirs.
+    set outside [at_mean_arrival clk]
+    set period [get_property [get_clocks clk] period]
+    set_input_delay {*}$outside -max [expr {$period / 2.0}] [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
   }
 
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]

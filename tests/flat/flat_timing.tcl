@@ -146,6 +146,12 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
   -fields {slew cap input_pin fanout} -digits 1 > $out/hold.txt
 
+# Every failing endpoint, one line each
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+  -format end -digits 1 > $out/setup_failing.txt
+report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+  -format end -digits 1 > $out/hold_failing.txt
+
 # ============================================================================
 # Result
 # ============================================================================
