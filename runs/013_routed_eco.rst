@@ -11,7 +11,10 @@ Cause
 
 Both routed levels meet setup with extracted parasitics but miss hold at
 the fast corner: the slice by -11.3 ps (its input queue's port registers),
-the top by -59.8 ps (return-bus and broadcast port registers). The ECO
+the top by -59.8 ps (return-bus and broadcast port registers). These hold
+figures were read from extract_parasitics with two corners loaded, which
+gives wrong slacks on this flow. Read back from the SPEF, the slice's
+database of this run gives -0.8 ps (run 019's record). The ECO
 stage was to repair them on the routed database: remove fill, start
 incremental global routing, repair hold, legalize, drop the wires of every
 net whose pins changed or moved, finish global routing, fill and route.
