@@ -198,8 +198,32 @@ foreach net [$block getNets] {
 
 # The router keeps the existing wires, but its first two passes still visit
 # the whole block, so an ECO costs about as much as those passes.
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# It can stop on a pin without an access point (DRT-1231) on a net that the
+# repair did not touch, as the slice's did with 510 hold buffers. The wires
+# of that pin's cell are then removed, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+      -droute_end_iter 64 -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> name pin]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name for the pin without access"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wire of [$net getName] removed, since $name/$pin has no access point"
+    }
+  }
+}
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || ![design_is_routed]} {
