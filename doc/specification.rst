@@ -496,7 +496,8 @@ table (R0, pins west) at its south end, and the AXI pins above. A south band
 about 24 um high carries the geometry and APB logic at the centre and the
 broadcast trunks to the four south edges. A north band about 26 um high
 carries the drains to the centre column and the return bus, whose three
-register banks stand at the west edge, the centre column and the east edge.
+register banks stand in the band's middle, between x = 80 and 300 um, where
+the register tree is dense.
 The top routes over the slices only on M7, north to south.
 
 In the slice, two masks sit in a column on each side (MY on the west, R0 on the
@@ -515,8 +516,8 @@ apart. The top's height follows from the slices' height and the two bands,
 the outline is 2:1, and the centre column takes the width that the four
 slices and the two 12 um channels leave, at least 100 um.
 
-The routed outlines are listed in the table below (sign-off runs 024 and
-025 of the run table). The top's utilization counts the slices and tables as placed
+The routed outlines are listed in the table below (sign-off runs 029 and
+030 of the run table). The top's utilization counts the slices and tables as placed
 area.
 
 .. list-table:: Outlines at RTL freeze
@@ -529,11 +530,11 @@ area.
      - Plan (um)
    * - ``bin_slice``
      - 75.924 x 165.000
-     - 53.6%
+     - 53.7%
      - 76 x 165
    * - ``binner``
      - 439.020 x 219.510 (2:1)
-     - 64.2%
+     - 64.3%
      - 442 x 221
 
 The channels between slices 0 and 1 and between slices 2 and 3 are 12 um
@@ -602,15 +603,15 @@ The changes since freeze are listed in the table below.
        and all-ones states, and the assertions fired in the first cycle,
        before the synchronized reset reached the registers
 
-The second pass (runs 019 to 025) signed off the slice. The top's sign-off
-leaves these items open, each listed in the pending list with its figure.
+The second pass (runs 019 to 025) signed off the slice. The third pass
+(runs 026 to 030) signed off the top with the slice of run 027. Two of the
+project's own checks stay open, each listed in the pending list with its
+figure.
 
-- Thirty pins of the broadcast state bus exceed the 320 ps slew limit at
-  SS by up to 41 ps.
-- The west return bank's registers arrive up to 93 ps from the mean of the
-  port registers, against a 47 ps window.
-- The VSS drop reaches 2.61% against 2.5% at the top, with the grid and
-  bumps that read 1.39% before the slice was signed off.
+- Flat timing of both levels fails on the top's port paths alone, since
+  in the flat design the port budgets count from a register inside a slice.
+- The slices' port registers arrive 58.8 ps ahead of the top's at SS, against
+  a 30 ps window.
 
 11. Changes from the plan
 =========================
@@ -652,3 +653,9 @@ table below.
        each slice
      - The trunk from the centre to the farthest slice pin fits in the slice
        port budget, so the extra stage of the plan is not needed.
+   * - The three return banks in the north band's middle (x = 80 to 300 um),
+       not at the west edge, centre and east edge
+     - At the band's ends the register tree reached the port registers up to
+       93 ps after their mean, against a 47 ps window (run 025). In the
+       middle all of them arrive within the window (run 030), and each
+       bank-to-port wire still fits the 425 ps budget.

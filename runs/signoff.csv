@@ -4,33 +4,33 @@ bin_slice,bench_fullscreen_cycles,509
 bin_slice,bench_fullscreen_first_cycles,253
 bin_slice,bench_prim_rate_mps,890.3
 bin_slice,bench_scattered_rate_mps,361.9
-bin_slice,cell_area_um2,3580.96
+bin_slice,cell_area_um2,3594.89
 bin_slice,core_area_um2,12009.5
 bin_slice,die_area_um2,12527.5
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,1
-bin_slice,hold_slack_ns,0.002773
+bin_slice,hold_slack_ns,0.004212
 bin_slice,period_ns,0.943
-bin_slice,power_mw,29.8347
-bin_slice,setup_slack_ns,0.020397
+bin_slice,power_mw,29.8364
+bin_slice,setup_slack_ns,0.020172
 bin_slice,synth_cells,21155
 bin_slice,timed_endpoints,18140
-bin_slice,wire_length_um,135087
+bin_slice,wire_length_um,135210
 binner,bench_discarded_cycles,141
 binner,bench_fullscreen_cycles,509
 binner,bench_fullscreen_first_cycles,253
 binner,bench_prim_rate_mps,890.3
 binner,bench_scattered_rate_mps,361.9
-binner,cell_area_um2,5724.3
+binner,cell_area_um2,5766.77
 binner,core_area_um2,94951.5
 binner,die_area_um2,96369.3
 binner,excepted_endpoints,308
 binner,exceptions,8
-binner,hold_slack_ns,0.001703
+binner,hold_slack_ns,3.1e-05
 binner,max_delays_ns,10.943
 binner,period_ns,0.943
-binner,power_mw,158.093
-binner,setup_slack_ns,0.003696
+binner,power_mw,158.605
+binner,setup_slack_ns,0.00609
 binner,synth_cells,31259
 binner,timed_endpoints,33814
-binner,wire_length_um,518836
+binner,wire_length_um,528546

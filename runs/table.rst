@@ -441,6 +441,72 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,724
      - 37,013
+   * - 026
+     - 2026-12-25
+     - 537235b
+     - 211ecd1
+     - binner
+     - run 025's layout, the ir check alone: VSS 1.51%, VDD 1.48%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 027
+     - 2026-12-25
+     - 03efc37
+     - 211ecd1
+     - bin_slice
+     - run 023's routed slice after the ECO, 9 ps hold margin
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 029
+     - 2026-12-25
+     - 03efc37
+     - 211ecd1
+     - bin_slice
+     - run 027, sign-off: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 028
+     - 2026-12-25
+     - 03efc37
+     - 211ecd1
+     - binner
+     - final, after the ECO
+     - +5.5
+     - 0
+     - -3.2
+     - 0
+     - 0
+     - 5,767
+     - 37,074
+   * - 030
+     - 2026-12-25
+     - 03efc37
+     - 211ecd1
+     - binner
+     - run 028, sign-off: PASS
+     - +6.1
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 5,767
+     - 37,074
+
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
 took 3 min 19 s from RTL through check_floorplan.tcl (``make ci-slice-place``),
@@ -481,3 +547,5 @@ of cells.
      - 014_first_signoff.rst
    * - 019 to 025
      - 019_second_pass.rst
+   * - 026 to 030
+     - 026_third_pass.rst
