@@ -117,6 +117,11 @@ PLACED_VIEWS  := $(SLICE)/placed/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),
 $(SLICE)/bin_slice_%.lib: $(SLICE)/final.odb $(SLICE)/stamps/abstract
 	$(call run,$(SLICE)/logs/view_$*.log,$(SLICE_ENV) VIEW=lib CORNER=$* STAGE=final VIEW_DIR=$(SLICE) $(OPENROAD) flow/common/abstract.tcl)
 
+# The slice's mean register clock arrival at a corner is written beside
+# that corner's timing view; the top's tree balances against it.
+$(SLICE)/bin_slice_%_clock.txt: $(SLICE)/bin_slice_%.lib
+	@test -f $@
+
 $(SLICE)/bin_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract
 	$(call run,$(SLICE)/logs/view_lef.log,$(SLICE_ENV) VIEW=lef CORNER=slow STAGE=final VIEW_DIR=$(SLICE) $(OPENROAD) flow/common/abstract.tcl)
 
@@ -155,6 +160,7 @@ TOP         := $(BUILD)/binner
 # (SLICE_VIEW_DIR=FOLDER); sign-off always reads the slice's own.
 SLICE_VIEW_DIR ?= $(SLICE)
 TOP_VIEWS_IN   := $(SLICE_VIEW_DIR)/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/bin_slice_$(corner).lib)
+TOP_CLOCKS_IN  := $(foreach corner,slow fast,$(SLICE_VIEW_DIR)/bin_slice_$(corner)_clock.txt)
 TOP_ENV     := LEVEL=binner BUILD_DIR=$(TOP) BLOCK_VIEWS=$(SLICE_VIEW_DIR)
 
 $(TOP)/stamps/synth: FORCE design.json $(TOP_RTL) flow/common/synth.tcl flow/common/platform.tcl flow/binner/setup.tcl
@@ -192,7 +198,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/floorplan $(TOP_VIEWS_IN)
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/place
 	$(call run,$(TOP)/logs/3_place.log,$(TOP_ENV) $(OPENROAD) flow/binner/place.tcl)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/stamps/cts
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/stamps/cts $(TOP_CLOCKS_IN)
 	$(call run,$(TOP)/logs/4_cts.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/cts.tcl)
 
 $(TOP)/5_1_groute.odb: $(TOP)/4_cts.odb $(TOP)/stamps/groute

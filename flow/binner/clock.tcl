@@ -14,6 +14,16 @@ set clock_cluster_diameter 40
 set sram_clock_pin         clk
 set sram_clock_buffer      BUFx4
 
+# The slices' clock pins: a chain of these buffers beside each brings the
+# slice's registers to the top's mean (cts.tcl). From the placement estimate
+# to extraction, run 028's slice pins fell 6.5 to 17.7 ps less than the top's
+# registers at both corners, so the chains aim 12 ps early.
+set block_clock            clk
+set block_clock_pin        clk
+set block_clock_buffer     BUFx4
+set block_balance_offset_ps {slow 12 fast 12}
+set block_balance_rounds   8
+
 # Margins in ps over the SDC's uncertainty. Every scan flop's SI is fed
 # straight from its neighbour's QN, so each ps of hold margin costs buffers
 # on most of the 4,400 shift paths: a 12 ps margin took 3,800 in the slice.

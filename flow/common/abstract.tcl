@@ -48,3 +48,16 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $view_dir/${design}_$corner.lib
+
+# The mean arrival at the level's registers of each clock that reaches them,
+# as timed here (no driving cell on the clock port, so an ideal edge at it).
+# A top balances its own registers against these (cts.tcl), since the
+# model's min and max clock tree paths give only the extremes.
+set handle [open $view_dir/${design}_${corner}_clock.txt w]
+puts $handle "# Mean register clock arrival (ps) of $design at $corner, written by flow/common/abstract.tcl"
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  puts $handle [format "%s %.2f" $name [mean_clock_arrival $name]]
+}
+close $handle
+

@@ -155,6 +155,158 @@ set_propagated_clock [all_clocks]
 set_clock_wire_rc
 
 # ============================================================================
+# Hardened blocks against the level's own registers
+# ============================================================================
+
+# A block's clock pin is one sink of the tree, and the tree builder balances
+# it by the model's clock tree paths, which are only the block's earliest and
+# latest registers. Run 028's slices then clocked their registers 31 to 59 ps
+# ahead of the top's at SS, measured flat. Here each block's pin gets a chain
+# of buffers beside it: the first gives the pin a sharp edge, as the block's
+# own views assume, and more follow while they bring the block's registers
+# (the pin's arrival and the block's mean register arrival from its views)
+# nearer the level's mean at the worse of the two corners. Buffers add about
+# 1.6 times as much at SS as at FF, while the paths to the pins are mostly
+# wire, so both corners can't be met exactly.
+proc block_clock_mean {block corner clock} {
+  set file [block_views $block]/${block}_${corner}_clock.txt
+  if {![file exists $file]} {
+    error "$file is missing: write the block's views again"
+  }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^(\S+) (\S+)$} $line -> name value] && $name eq $clock} {
+      return $value
+    }
+  }
+  error "$file gives no arrival for $clock"
+}
+
+# Mid early and late arrival (ps) of a rising clock edge at a pin
+proc clock_arrival_ps {pin clock corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "no arrival of $clock at $pin at $corner"
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+proc block_residuals {instances corners clock} {
+  set residuals {}
+  foreach corner $corners {
+    set level_mean [mean_clock_arrival $clock $corner]
+    foreach {name block} $instances {
+      set block_mean [expr {[clock_arrival_ps $name/$::block_clock_pin $clock $corner] \
+        + [block_clock_mean $block $corner $clock]}]
+      dict set residuals $name $corner \
+        [expr {$level_mean - $block_mean - [dict get $::block_balance_offset_ps $corner]}]
+    }
+  }
+  return $residuals
+}
+
+proc worst_of {values} {
+  set worst 0.0
+  foreach value $values {
+    set worst [expr {max($worst, abs($value))}]
+  }
+  return $worst
+}
+
+if {[llength $blocks] > 0} {
+  set balance_corners {slow fast}
+  set instances {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $blocks} {
+      lappend instances [$inst getName] $master
+    }
+  }
+  set chains {}
+  proc add_block_buffer {name} {
+    set count [expr {[dict exists $::chains $name] ? [llength [dict get $::chains $name]] + 1 : 1}]
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $::block_clock_pin]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer ${name}_clock_buffer$count
+    insert_buffer -buffer_cell ${::block_clock_buffer}_ASAP7_75t_$::primary_tag \
+      -load_pins [get_pins $name/$::block_clock_pin] -location [list $x $y] \
+      -buffer_name $buffer -net_name ${name}_clock$count
+    # insert_buffer appends a number to the name: the chain keeps the
+    # instance that now drives the pin.
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    if {![string match ${buffer}* $driver]} {
+      error "the buffer inserted at $name/$::block_clock_pin is not its driver ($driver)"
+    }
+    dict lappend ::chains $name $driver
+  }
+  foreach {name master} $instances {
+    add_block_buffer $name
+  }
+  set clock_name $block_clock
+  for {set round 1} {$round <= $block_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set residuals [block_residuals $instances $balance_corners $clock_name]
+    set added 0
+    foreach {name master} $instances {
+      # One more buffer adds about what a buffer of the chain that drives
+      # another adds: the last one drives the block's pin, a heavier load
+      # (run 031's first try took 42 ps at SS for that one and gained 24 by
+      # the next). A chain of one gives only the heavier figure.
+      set chain [dict get $chains $name]
+      if {[llength $chain] >= 2} {
+        set from [lindex $chain end-1]/A
+        set to   [lindex $chain end]/A
+      } else {
+        set from [lindex $chain end]/A
+        set to   $name/$block_clock_pin
+      }
+      set now  {}
+      set next {}
+      foreach corner $balance_corners {
+        set delay [expr {[clock_arrival_ps $to $clock_name $corner] \
+          - [clock_arrival_ps $from $clock_name $corner]}]
+        set residual [dict get $residuals $name $corner]
+        lappend now $residual
+        lappend next [expr {$residual - $delay}]
+      }
+      puts [format "cts: round %d %s %d buffers, residual %s ps, with one more %s ps" $round $name \
+        [llength [dict get $chains $name]] [lmap v $now {format %.1f $v}] [lmap v $next {format %.1f $v}]]
+      if {[worst_of $next] < [worst_of $now] - 1.0} {
+        add_block_buffer $name
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set residuals [block_residuals $instances $balance_corners $clock_name]
+  file mkdir $build_dir/reports
+  set handle [open $build_dir/reports/4_cts_blocks.txt w]
+  puts $handle "# Block register arrival against the level's mean (ps), placement estimate,"
+  puts $handle "# less the offset of [dict get $block_balance_offset_ps slow] (slow) and [dict get $block_balance_offset_ps fast] (fast): positive is early"
+  foreach {name master} $instances {
+    set line [format "%-10s %2d buffers" $name [llength [dict get $chains $name]]]
+    foreach corner $balance_corners {
+      append line [format "  %s %6.1f" $corner [dict get $residuals $name $corner]]
+    }
+    puts $handle $line
+    puts "cts: $line"
+  }
+  close $handle
+}
+
+# ============================================================================
 # Repair: slow corner for setup, fast for hold
 # ============================================================================
 
