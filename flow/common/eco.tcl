@@ -6,10 +6,12 @@ source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/common/built.tcl
 
 # The level's ECO settings (eco.tcl beside its clock.tcl): a hold margin of
-# its own and a slew margin for the repair of slew and load on the extracted
-# wires. Without one, hold takes the setup margin and slew 10%.
+# its own, a slew margin for the repair of slew and load on the extracted
+# wires, and the share of the level's cells that hold buffers may add.
+# Without one, hold takes the setup margin, slew 10% and buffers 1%.
 set eco_hold_margin_ps $eco_margin_ps
 set eco_slew_margin_pct 10
+set eco_hold_buffer_percent 1
 if {[file exists $flow_dir/$level/eco.tcl]} {
   source $flow_dir/$level/eco.tcl
 }
@@ -122,8 +124,12 @@ est::set_parasitics_src placement
 # than the global routes that the earlier repair saw (run 025 at the top:
 # 30 pins over the slew limit at SS).
 repair_design -slew_margin $eco_slew_margin_pct
-repair_timing -setup -repair_tns 100 -setup_margin $eco_margin_ps -skip_buffering
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 1
+# Buffer removal and cloning are left out too: removing a buffer stopped
+# the incremental global route on a net whose routing no longer reached
+# the pin (GRT-0703, run 031 at the top), so setup is repaired by sizing.
+repair_timing -setup -repair_tns 100 -setup_margin $eco_margin_ps -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent
 
 # ============================================================================
 # Legalization
