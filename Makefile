@@ -72,6 +72,9 @@ $(SLICE)/stamps/route: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slic
 $(SLICE)/stamps/eco: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/eco.tcl flow/bin_slice/eco.tcl flow/sdc/bin_slice.sdc
 	$(stamp)
 
+$(SLICE)/stamps/swap: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/swap.tcl flow/bin_slice/eco.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
 $(SLICE)/stamps/final: FORCE $(BUILT_TCL) flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/bin_slice.sdc
 	$(stamp)
 
@@ -101,7 +104,10 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_groute.odb $(SLICE)/stamps/route
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_route.odb $(SLICE)/stamps/eco
 	$(call run,$(SLICE)/logs/5_3_eco.log,$(SLICE_ENV) $(OPENROAD_WIDE) flow/common/eco.tcl)
 
-$(SLICE)/final.odb: $(SLICE)/5_3_eco.odb $(SLICE)/stamps/final
+$(SLICE)/5_4_swap.odb: $(SLICE)/5_3_eco.odb $(SLICE)/stamps/swap
+	$(call run,$(SLICE)/logs/5_4_swap.log,$(SLICE_ENV) $(OPENROAD_WIDE) flow/common/swap.tcl)
+
+$(SLICE)/final.odb: $(SLICE)/5_4_swap.odb $(SLICE)/stamps/final
 	$(call run,$(SLICE)/logs/6_final.log,$(SLICE_ENV) $(OPENROAD) flow/common/final.tcl)
 
 $(SLICE)/final.gds: $(SLICE)/final.odb
@@ -184,6 +190,9 @@ $(TOP)/stamps/route: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.
 $(TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/eco.tcl flow/binner/eco.tcl flow/sdc/binner.sdc
 	$(stamp)
 
+$(TOP)/stamps/swap: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/swap.tcl flow/binner/eco.tcl flow/sdc/binner.sdc
+	$(stamp)
+
 $(TOP)/stamps/final: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/binner.sdc
 	$(stamp)
 
@@ -210,7 +219,10 @@ $(TOP)/5_route.odb: $(TOP)/5_1_groute.odb $(TOP)/stamps/route
 $(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(TOP)/stamps/eco
 	$(call run,$(TOP)/logs/5_3_eco.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/eco.tcl)
 
-$(TOP)/final.odb: $(TOP)/5_3_eco.odb $(TOP)/stamps/final
+$(TOP)/5_4_swap.odb: $(TOP)/5_3_eco.odb $(TOP)/stamps/swap
+	$(call run,$(TOP)/logs/5_4_swap.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/swap.tcl)
+
+$(TOP)/final.odb: $(TOP)/5_4_swap.odb $(TOP)/stamps/final
 	$(call run,$(TOP)/logs/6_final.log,$(TOP_ENV) $(OPENROAD_WIDE) flow/common/final.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds

@@ -5,7 +5,7 @@
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/common/built.tcl
 
-open_built_stage 5_3_eco
+open_built_stage 5_4_swap
 
 # ============================================================================
 # Database, DEF and netlist
