@@ -48,6 +48,27 @@ proc clock_pin_arrival {pin} {
   return [join $words ", "]
 }
 
+# Swaps are made on the database alone. The resizer's swaps went through
+# the global router, which then stopped with a segmentation fault, or,
+# with an incremental route started first, removed the detailed wires of
+# every net that they touched (run 031's first swap stages left 25 nets
+# open). A master swapped in the database keeps its wires, and the timer
+# follows it.
+proc swap_to_fast {inst} {
+  set master [$inst getMaster]
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_$::fast_tag fast_name
+  set fast [[ord::get_db] findMaster $fast_name]
+  if {$fast eq "NULL"} {
+    error "swap: no master $fast_name"
+  }
+  if {$fast eq $master} {
+    return 0
+  }
+  $inst swapMaster $fast
+  return 1
+}
+set fast_tag [vt_tag [lindex $vt_flavours end]]
+
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -57,8 +78,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # fastest flavour, the ones nearest each pin first: block_clock_swaps of
 # them in each chain.
 if {[info exists block_clock_swaps] && $block_clock_swaps > 0} {
-  set fast_tag [vt_tag [lindex $vt_flavours end]]
-  global_route -start_incremental
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $blocks} {
       continue
@@ -76,31 +95,57 @@ if {[info exists block_clock_swaps] && $block_clock_swaps > 0} {
       if {$driver eq "" || ![string match ${name}_clock_buffer* [$driver getName]]} {
         error "swap: $name has fewer than $block_clock_swaps buffers beside its clock pin"
       }
-      set master [$driver getMaster]
-      regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_$fast_tag fast_name
-      set fast [[ord::get_db] findMaster $fast_name]
-      if {$fast eq "NULL"} {
-        error "swap: no master $fast_name"
-      }
-      if {$fast ne $master} {
-        $driver swapMaster $fast
-      }
+      swap_to_fast $driver
       set pin [$driver findITerm A]
     }
     puts [format "swap: %s clock pin at %s ps, before %s ps" $name \
       [clock_pin_arrival $name/$block_clock_pin] $before]
   }
-  global_route -end_incremental -allow_congestion
 }
 
-# A swap marks the cell's nets for the global router, which must hold the
-# routes (restored from the guides) or the swap stops with a segmentation
-# fault (run 031). The nets keep their extracted parasitics.
-set setup_before [sta::worst_slack_cmd max]
-if {$setup_before < 0} {
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin $swap_margin_ps -repair_tns 100
-  global_route -end_incremental -allow_congestion
+# Cells on each path below the margin at SS take the fastest flavour:
+# combinational cells and buffers only, since the scan flops have one
+# flavour in use and the clock tree stays as built.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [sta::is_clock $pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match *DF* $master] || [string match *DLL* $master] || [string match ICG* $master]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set margin [expr {$swap_margin_ps * 1e-12}]
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+    -slack_max [sta::time_sta_ui $margin]]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach inst [path_cells $path] {
+      incr count [swap_to_fast $inst]
+    }
+  }
+  puts "swap: round $round, [llength $paths] paths under the margin, $count cells swapped, setup [sta::format_time [sta::worst_slack_cmd max] 1]"
+  if {$count == 0} {
+    break
+  }
 }
 
 # Every change must be a swap within one footprint: the routing stays.
@@ -129,6 +174,20 @@ set hold_after  [sta::worst_slack_cmd min]
 puts "swap: $swapped cells swapped; after, setup [sta::format_time $setup_after 1], hold [sta::format_time $hold_after 1]"
 if {$swapped > 0 && $hold_after < 0 && $hold_after < $hold_before} {
   error "swap: the swaps took hold below zero ([sta::format_time $hold_after 1] ps)"
+}
+
+# No signal net with two or more pins may be left without its wires.
+set open_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "swap: [llength $open_nets] nets have no wires: [lrange $open_nets 0 9]"
 }
 
 save_stage 5_4_swap
