@@ -517,7 +517,7 @@ the outline is 2:1, and the centre column takes the width that the four
 slices and the two 12 um channels leave, at least 100 um.
 
 The routed outlines are listed in the table below (sign-off runs 029 and
-030 of the run table). The top's utilization counts the slices and tables as placed
+032 of the run table). The top's utilization counts the slices and tables as placed
 area.
 
 .. list-table:: Outlines at RTL freeze
@@ -534,7 +534,7 @@ area.
      - 76 x 165
    * - ``binner``
      - 439.020 x 219.510 (2:1)
-     - 64.3%
+     - 64.2%
      - 442 x 221
 
 The channels between slices 0 and 1 and between slices 2 and 3 are 12 um
@@ -569,8 +569,17 @@ alone, a single 1.6 um square took up to 13 mA, and the VSS drop read 2.61%
 
 Each slice builds its own tree from its ``clk`` pin at the middle of its south
 edge. The top drives the four slice clock pins and its own registers from the
-south centre through a balanced spine, sized with the slices' own insertion
-delay. SRAM clock pins join the register tree. Clock gates with a test enable
+south centre. The tree builder balances a slice pin by the slice model's
+earliest and latest register only, which left the slices' registers 31 to
+59 ps ahead of the top's at SS in flat timing (run 028). Each slice's timing
+view therefore comes with the slice's mean register arrival at its corner,
+and the top's clock tree stage puts a chain of buffers beside each slice
+clock pin until the slice's mean lies nearest the top's own at SS and FF
+(three BUFx4 each in run 031). In the flat design the chain's last buffer
+also drives the slice's own clock wire, which the view leaves out, and the
+slices then came 25 to 31 ps late at SS; the two buffers nearest each pin
+take the SLVT flavour on the routed database, 10 ps earlier at SS. SRAM
+clock pins join the register tree. Clock gates with a test enable
 (``bin_clock_gate``) gate the broadcast registers and the slice input queue's
 entries.
 
@@ -604,14 +613,12 @@ The changes since freeze are listed in the table below.
        before the synchronized reset reached the registers
 
 The second pass (runs 019 to 025) signed off the slice. The third pass
-(runs 026 to 030) signed off the top with the slice of run 027. Two of the
-project's own checks stay open, each listed in the pending list with its
-figure.
-
-- Flat timing of both levels fails on the top's port paths alone, since
-  in the flat design the port budgets count from a register inside a slice.
-- The slices' port registers arrive 58.8 ps ahead of the top's at SS, against
-  a 30 ps window.
+(runs 026 to 030) signed off the top with the slice of run 027, while flat
+timing of both levels and the balance of the slices' clocks against the
+top's still failed. The fourth pass (runs 031 to 033) rebuilt the top's
+clock tree with buffer chains at the slice clock pins (section 9); its top
+passes the sign-off command (run 032) and every own check, flat timing and
+the balance included. No RTL changed in either pass.
 
 11. Changes from the plan
 =========================
@@ -659,3 +666,9 @@ table below.
        93 ps after their mean, against a 47 ps window (run 025). In the
        middle all of them arrive within the window (run 030), and each
        bank-to-port wire still fits the 425 ps budget.
+   * - A chain of buffers beside each slice clock pin, in place of a spine
+       sized by the slices' insertion delay alone
+     - The tree builder sized the slices' branches by the slice model's
+       earliest and latest register, and the slices' registers arrived 31
+       to 59 ps ahead of the top's (run 028, flat, SS); with the chains they
+       arrive within 21 ps at SS and FF (run 031).

@@ -506,6 +506,71 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,767
      - 37,074
+   * - 031
+     - 2026-12-25
+     - 982fc7f
+     - 211ecd1
+     - binner
+     - clock tree, three buffers at each slice clock pin
+     - +9.8
+     - 0
+     - -13.3
+     -
+     -
+     -
+     -
+   * - 031
+     - 2026-12-25
+     - 982fc7f
+     - 211ecd1
+     - binner
+     - global route
+     - -13.4
+     - -13.4
+     - +2.7
+     - 0
+     -
+     - 5,728
+     - 36,525
+   * - 031
+     - 2026-12-25
+     - 5e2efad
+     - 211ecd1
+     - binner
+     - final, after the ECO and the swap stage
+     - +10.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,751
+     - 36,845
+   * - 032
+     - 2026-12-25
+     - 5e2efad
+     - 211ecd1
+     - binner
+     - run 031, sign-off: PASS
+     - +10.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,751
+     - 36,845
+   * - 033
+     - 2026-12-25
+     - 2b40338
+     - 211ecd1
+     - bin_slice
+     - clean checkout to GDS and views: identical to run 027
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -549,3 +614,5 @@ of cells.
      - 019_second_pass.rst
    * - 026 to 030
      - 026_third_pass.rst
+   * - 031 to 033
+     - 031_balanced_slices.rst
