@@ -60,6 +60,15 @@ the drop analysis.
 3. Known limits
 ===============
 
+A timing model's ``min_clock_tree_path`` and ``max_clock_tree_path`` give
+only the level's earliest and latest register (141 and 238 ps at SS for the
+slice), not their mean. The slice build writes the mean beside each view
+(``bin_slice_CORNER_clock.txt``: 158.3 ps at SS, 98.3 ps at FF and
+120.1 ps at TT for the slice of run 027), and the top's tree balances
+against it. These figures assume a sharp edge at ``clk``: driven by a
+buffer beside the pin, as in the top, the slice's registers arrive about
+20 ps later in flat timing.
+
 The fakeram macros of both levels have typical views only. Every figure that
 rests on them is an estimate, and the SDC derates them by 10% each way. The
 open items of the sign-off runs are listed in ``signoff/pending`` and in the
