@@ -321,9 +321,11 @@ bumps: $(TOP)/2_floorplan.odb
 # ============================================================================
 
 # Both levels to GDS with their views, then the sign-off command on each and
-# the project's own checks. It takes hours and runs outside CI.
+# the project's own checks (tests/signoff.sh builds the levels itself, so
+# that the slice's sign-off runs beside the top's build). It takes hours and
+# runs outside CI.
 .PHONY: signoff
-signoff: handoff
+signoff:
 	bash tests/signoff.sh
 
 # ============================================================================

@@ -1,49 +1,85 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh  Whole sign-off of both levels and the own checks
+# signoff.sh  Both levels to GDS, the sign-off command on each, own checks
 # ============================================================================
+# Order, so that the cores stay busy without being oversubscribed:
+#   1. the slice to GDS with its views (make, 4 or 8 threads a stage);
+#   2. the slice's sign-off (6 cores) beside the top's build and hand-off;
+#   3. the top's sign-off (8 cores) beside the project's own checks.
+# A step whose inputs failed to build is counted as failed, never skipped.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-mkdir -p build/signoff_logs
+logs=build/signoff_logs
+mkdir -p "$logs"
+rm -f "$logs"/*.status
 
-# One check: its output goes to build/signoff_logs/NAME.log
+# One check: its output goes to build/signoff_logs/NAME.log, its result to
+# NAME.status
 check() {
   local name=$1
   shift
-  local log=build/signoff_logs/$name.log
+  local log=$logs/$name.log
   local start=$SECONDS
-  echo "signoff: $name"
+  echo "signoff: $name started at $(date -u +%H:%M)"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "$logs/$name.status"
     echo "signoff: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo failed > "$logs/$name.status"
     echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
     tail -n 15 "$log"
   fi
   grep -h "^SIGNOFF " "$log" || true
 }
 
-# ============================================================================
-# The sign-off command, slice first
-# ============================================================================
-
-check bin_slice signoff run signoff/bin_slice.toml
-check binner    signoff run signoff/binner.toml
+built() { [ "$(cat "$logs/$1.status" 2>/dev/null)" = passed ]; }
 
 # ============================================================================
-# The project's own checks
+# 1. The slice to GDS, with its abstract and timing views
 # ============================================================================
 
-check scan_shift   make scan-sim
-check reset_states make reset-sim
-check flat_timing  make flat-timing
-check targets      make targets
+check build_slice make slice-final slice-abstract
+
+# ============================================================================
+# 2. The slice's sign-off beside the top's build
+# ============================================================================
+
+if built build_slice; then
+  check bin_slice signoff run -j 6 signoff/bin_slice.toml &
+  check build_top make handoff
+  wait
+fi
+
+# ============================================================================
+# 3. The top's sign-off beside the project's own checks
+# ============================================================================
+
+if built build_top; then
+  check binner signoff run -j 8 signoff/binner.toml &
+  check scan_shift   make scan-sim
+  check reset_states make reset-sim
+  check flat_timing  make flat-timing
+  check targets      make targets
+  wait
+fi
+
+# ============================================================================
+# Summary: a check without a result failed
+# ============================================================================
+
+passed=0
+failed=0
+failures=""
+for name in build_slice bin_slice build_top binner scan_shift reset_states flat_timing targets; do
+  if built "$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    [ -f "$logs/$name.status" ] || echo "signoff: $name did not run: its inputs failed to build"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "signoff: failed:$failures"; exit 1; }
