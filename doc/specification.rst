@@ -578,8 +578,10 @@ clock pin until the slice's mean lies nearest the top's own at SS and FF
 (three BUFx4 each in run 031). In the flat design the chain's last buffer
 also drives the slice's own clock wire, which the view leaves out, and the
 slices then came 25 to 31 ps late at SS; the two buffers nearest each pin
-take the SLVT flavour on the routed database, 10 ps earlier at SS. SRAM
-clock pins join the register tree. Clock gates with a test enable
+take the SLVT flavour on the routed database, 10 ps earlier at SS. The
+routed trunk moves the slice pins' arrival, which the tree stage does not
+foresee: in run 034 they spread over 32.6 ps at SS, against 5.9 ps in run
+031, from the same tree. SRAM clock pins join the register tree. Clock gates with a test enable
 (``bin_clock_gate``) gate the broadcast registers and the slice input queue's
 entries.
 
@@ -619,6 +621,13 @@ top's still failed. The fourth pass (runs 031 to 033) rebuilt the top's
 clock tree with buffer chains at the slice clock pins (section 9); its top
 passes the sign-off command (run 032) and every own check, flat timing and
 the balance included. No RTL changed in either pass.
+
+Run 034 built both levels with ``make signoff`` from a clean checkout. The
+slice came out identical to run 027 and passed the sign-off command. The
+top differed from run 031 from the tree stage on; it missed one pin's slew
+at sign-off by 1.5 ps, flat timing by 2.9 ps and the balance of the
+slices' registers against the top's by 1.1 ps, so the design is not yet
+signed off.
 
 11. Changes from the plan
 =========================

@@ -571,6 +571,71 @@ gives the RTL's commit at the time of the run.
      - 0
      - 3,595
      - 25,440
+   * - 034
+     - 2026-12-26
+     - ca4a28e
+     - 211ecd1
+     - bin_slice
+     - make signoff, clean checkout: identical to run 027
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 034
+     - 2026-12-26
+     - ca4a28e
+     - 211ecd1
+     - bin_slice
+     - run 034's slice, sign-off: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 034
+     - 2026-12-26
+     - ca4a28e
+     - 211ecd1
+     - binner
+     - make signoff, global route
+     - +1.4
+     - 0
+     - +4.7
+     - 0
+     -
+     - 5,727
+     - 36,518
+   * - 034
+     - 2026-12-26
+     - ca4a28e
+     - 211ecd1
+     - binner
+     - make signoff, final, after the ECO and the swap stage
+     - +10.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 5,751
+     - 36,847
+   * - 034
+     - 2026-12-26
+     - ca4a28e
+     - 211ecd1
+     - binner
+     - run 034's top, sign-off: FAIL (one pin's slew)
+     - +9.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,751
+     - 36,847
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -616,3 +681,5 @@ of cells.
      - 026_third_pass.rst
    * - 031 to 033
      - 031_balanced_slices.rst
+   * - 034
+     - 034_clean_signoff.rst
