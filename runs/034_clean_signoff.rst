@@ -51,7 +51,7 @@ afterwards, and the lock folder was in place for the top's sign-off.
      - 2 h 37 min
      - Final setup +10.5 ps, hold +4.4 ps (own extraction)
    * - Top sign-off, beside the own checks
-     - 53 min
+     - 54 min
      - ``SIGNOFF FAIL binner: 29 passed; failed: electrical``
    * - Scan shift, four-state reset
      - 6 min, 2 min
@@ -60,7 +60,7 @@ afterwards, and the lock folder was in place for the top's sign-off.
      - 13 min
      - Fail: setup -2.9 ps at SS
    * - Targets
-     - 10 min
+     - 9 min
      - Fail: u_slice0's registers 31.1 ps after the top's at SS
    * - Whole run
      - 4 h 47 min
@@ -84,8 +84,9 @@ Synthesis, floorplan and placement are identical to run 028's, and the
 tree stage put the same three BUFx4 beside each slice clock pin. The
 detailed placement after the tree then mirrored one instance more than in
 run 031 (15,550 against 15,549; HPWL 466,293.8 against 466,293.7 um), and
-from there the layout differs from run 031. The thread counts were the same,
-so the mirroring step does not repeat exactly.
+from there the layout differs from run 031. Run 031's tree stage ran from
+the same scripts and inputs, but its log does not record its thread count,
+so whether the step repeats at a fixed thread count is not settled.
 
 .. list-table:: Top, run 034 against run 031 (own extraction, SS setup, worse
                 of SS and FF hold)
@@ -206,7 +207,8 @@ Probe
 On a scratch copy of run 034's build, the swap stage and the final stage
 were run again with all three chain buffers at each slice pin in SLVT
 (``block_clock_swaps`` 3 against 2), and the flat timing and targets
-scripts after them. Nothing of it is committed.
+scripts after them. Nothing of it is committed. The sign-off command's
+electrical check on this copy still failed on place8020, unchanged.
 
 .. list-table:: Swap stage with three SLVT chain buffers
    :header-rows: 1
@@ -228,10 +230,17 @@ scripts after them. Nothing of it is committed.
      - +29.6 ps (u_slice0)
      - +25.8 ps (u_slice0)
 
-The probe shows the direction but leaves little margin. The fix that
-follows chooses each slice's chain-buffer flavours on the extracted
-layout, aimed at the top's mean register arrival, and adds slew repair to
-the swap stage.
+On the same copy, place8020 was then given the SLVT flavour by
+``swapMaster`` and the sign-off command's electrical check run alone: it
+passed, with the worst slew at SS now 300.0 ps on another pin.
+
+The probe shows the direction but leaves little margin: with flavours
+alone, u_slice0's pin cannot come earlier than 276.3 ps, while the top's
+mean asks for about 255 ps (the flat slice mean is the pin arrival plus
+162.5 ps at SS at every slice). The fix that follows balances each slice
+pin on the routed layout, with chain buffers and flavours, aimed at the
+top's mean register arrival, and adds slew repair by flavour to the swap
+stage.
 
 Not run
 =======
