@@ -190,7 +190,7 @@ $(TOP)/stamps/route: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.
 $(TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/eco.tcl flow/binner/eco.tcl flow/sdc/binner.sdc
 	$(stamp)
 
-$(TOP)/stamps/swap: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/swap.tcl flow/binner/eco.tcl flow/sdc/binner.sdc
+$(TOP)/stamps/swap: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/swap.tcl flow/binner/eco.tcl flow/binner/swap.tcl flow/sdc/binner.sdc
 	$(stamp)
 
 $(TOP)/stamps/final: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/common/final.tcl flow/common/stream.py flow/sdc/binner.sdc

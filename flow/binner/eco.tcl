@@ -13,10 +13,3 @@
 # may add 3%.
 set eco_hold_margin_ps 10
 set eco_hold_buffer_percent 3
-
-# Flat timing of run 031 put the slices' registers 25 to 31 ps after the
-# top's at SS (8 to 24 ps at FF), against a 30 ps window: the slices' views
-# place their registers about 20 ps earlier than the flat design does, since
-# there the last buffer beside the pin drives the slice's own clock wire.
-# The two buffers nearest each slice's clock pin take the fastest flavour.
-set block_clock_swaps 2

@@ -16,6 +16,9 @@ set swap_margin_ps 10
 if {[file exists $flow_dir/$level/eco.tcl]} {
   source $flow_dir/$level/eco.tcl
 }
+if {[file exists $flow_dir/$level/swap.tcl]} {
+  source $flow_dir/$level/swap.tcl
+}
 
 open_built_stage 5_3_eco
 set_dont_use $dont_use_cells
@@ -74,32 +77,133 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# A level may give the buffers beside its blocks' clock pins (cts.tcl) the
-# fastest flavour, the ones nearest each pin first: block_clock_swaps of
-# them in each chain.
-if {[info exists block_clock_swaps] && $block_clock_swaps > 0} {
+# A level with hardened blocks balances each block's registers against its
+# own on the routed layout: the mean register arrival of the level at each
+# corner, against the block's clock pin plus the block's mean register
+# arrival from its views (abstract.tcl) plus block_swap_offset_ps, by which
+# flat timing puts the block's registers later than its views do. The
+# buffers of the chain beside each clock pin (cts.tcl) take the fastest
+# flavour one at a time, the one that brings the worse corner nearest first,
+# while the worse corner comes nearer by more than half a picosecond. A
+# flavour only makes a block earlier: a block that is early keeps its chain.
+proc view_clock_mean {block corner clock} {
+  set file [block_views $block]/${block}_${corner}_clock.txt
+  if {![file exists $file]} {
+    error "swap: $file is missing: write the block's views again"
+  }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^(\S+) (\S+)$} $line -> name value] && $name eq $clock} {
+      return $value
+    }
+  }
+  error "swap: $file gives no arrival for $clock"
+}
+
+proc pin_arrival_ps {pin clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "swap: no arrival of $clock at $pin at $corner"
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# The chain's buffers from the pin outward
+proc block_chain {name} {
+  set chain {}
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $::block_clock_pin]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ${name}_clock_buffer* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
+# Residuals (ps, positive is early) of one block at each corner
+proc block_residuals {name block} {
+  set residuals {}
+  foreach corner {slow fast} {
+    set pin [pin_arrival_ps $name/$::block_clock_pin $::block_clock $corner]
+    dict set residuals $corner [expr {[dict get $::level_means $corner] - $pin \
+      - [view_clock_mean $block $corner $::block_clock] - [dict get $::block_swap_offset_ps $corner]}]
+  }
+  return $residuals
+}
+
+proc worst_residual {residuals} {
+  set worst 0.0
+  dict for {corner value} $residuals {
+    set worst [expr {max($worst, abs($value))}]
+  }
+  return $worst
+}
+
+proc format_residuals {residuals} {
+  set words {}
+  dict for {corner value} $residuals {
+    lappend words [format "%s %+.1f" $corner $value]
+  }
+  return [join $words ", "]
+}
+
+if {[llength $blocks] > 0} {
+  if {![info exists block_swap_offset_ps]} {
+    error "swap: the level has blocks and sets no block_swap_offset_ps"
+  }
+  sta::worst_slack_cmd max
+  set level_means [dict create]
+  foreach corner {slow fast} {
+    dict set level_means $corner [mean_clock_arrival $block_clock $corner]
+  }
+  puts [format "swap: level mean register arrival of %s, slow %.1f, fast %.1f ps" $block_clock \
+    [dict get $level_means slow] [dict get $level_means fast]]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $blocks} {
+    set block [[$inst getMaster] getName]
+    if {$block ni $blocks} {
       continue
     }
     set name [$inst getName]
-    set before [clock_pin_arrival $name/$block_clock_pin]
-    set pin [$inst findITerm $block_clock_pin]
-    for {set count 0} {$count < $block_clock_swaps} {incr count} {
-      set driver ""
-      foreach other [[$pin getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
+    set chain [block_chain $name]
+    if {[llength $chain] == 0} {
+      error "swap: $name has no buffer beside its clock pin"
+    }
+    set residuals [block_residuals $name $block]
+    puts "swap: $name, [llength $chain] chain buffers, residual [format_residuals $residuals] ps"
+    while {1} {
+      set best ""
+      set best_residuals $residuals
+      foreach buffer $chain {
+        set master [$buffer getMaster]
+        if {![swap_to_fast $buffer]} {
+          continue
+        }
+        set trial [block_residuals $name $block]
+        $buffer swapMaster $master
+        if {[worst_residual $trial] < [worst_residual $best_residuals] - 0.5} {
+          set best $buffer
+          set best_residuals $trial
         }
       }
-      if {$driver eq "" || ![string match ${name}_clock_buffer* [$driver getName]]} {
-        error "swap: $name has fewer than $block_clock_swaps buffers beside its clock pin"
+      if {$best eq ""} {
+        break
       }
-      swap_to_fast $driver
-      set pin [$driver findITerm A]
+      swap_to_fast $best
+      set residuals [block_residuals $name $block]
+      puts "swap: $name, [$best getName] to [[$best getMaster] getName], residual [format_residuals $residuals] ps"
     }
-    puts [format "swap: %s clock pin at %s ps, before %s ps" $name \
-      [clock_pin_arrival $name/$block_clock_pin] $before]
+    puts [format "swap: %s clock pin at %s ps" $name [clock_pin_arrival $name/$block_clock_pin]]
   }
 }
 
@@ -146,6 +250,70 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$count == 0} {
     break
   }
+}
+
+# Slew: a signal pin whose slew at SS comes within slew_swap_margin_ps of
+# the cells' limit gets a driver of the fastest flavour (run 034's sign-off
+# read 321.5 ps against 320 at one driver of a slice input, where the repair on the
+# routed database had estimated the net under it). The clock tree's own
+# cells and the flops keep their flavour; a pin that stays over the limit
+# is listed.
+if {[info exists slew_swap_limit_ps]} {
+  set threshold [expr {$slew_swap_limit_ps - $slew_swap_margin_ps}]
+  sta::worst_slack_cmd max
+  set over {}
+  # The cells' pins only: a block's pins carry no slew limit in its views
+  # (the level's sign-off reads them so too), and the block's own sign-off
+  # judges its inputs.
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni $blocks} {
+      lappend cells $cell
+    }
+  }
+  foreach pin [get_pins -of_objects $cells] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "swap: no slew at [get_full_name $pin] ($slew)"
+    }
+    if {$slew > $threshold} {
+      lappend over $pin $slew
+    }
+  }
+  set count 0
+  foreach {pin slew} $over {
+    if {[get_property $pin direction] eq "output"} {
+      set drivers [list $pin]
+    } else {
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    set driver_name "a port"
+    set inst "NULL"
+    if {[llength $drivers] == 1} {
+      set driver_name [get_full_name [lindex $drivers 0]]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $drivers 0]]]]
+    }
+    set swapped 0
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![sta::is_clock [lindex $drivers 0]]} {
+      set master [[$inst getMaster] getName]
+      if {![string match *DF* $master] && ![string match *DLL* $master] && ![string match ICG* $master]} {
+        set swapped [swap_to_fast $inst]
+      }
+    }
+    incr count $swapped
+    puts [format "swap: slew %.1f ps at %s, driven by %s%s" $slew [get_full_name $pin] $driver_name \
+      [expr {$swapped ? ", driver to the fastest flavour" : ""}]]
+  }
+  sta::worst_slack_cmd max
+  set left 0
+  foreach {pin slew} $over {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_swap_limit_ps} {
+      puts [format "swap: slew %.1f ps at %s is still over the limit of %.1f ps" $slew [get_full_name $pin] $slew_swap_limit_ps]
+      incr left
+    }
+  }
+  puts "swap: [expr {[llength $over] / 2}] pins over [format %.1f $threshold] ps at SS, $count drivers swapped, $left still over the limit"
 }
 
 # Every change must be a swap within one footprint: the routing stays.
