@@ -262,16 +262,9 @@ if {[info exists slew_swap_limit_ps]} {
   set threshold [expr {$slew_swap_limit_ps - $slew_swap_margin_ps}]
   sta::worst_slack_cmd max
   set over {}
-  # The cells' pins only: a block's pins carry no slew limit in its views
-  # (the level's sign-off reads them so too), and the block's own sign-off
-  # judges its inputs.
-  set cells {}
-  foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] ni $blocks} {
-      lappend cells $cell
-    }
-  }
-  foreach pin [get_pins -of_objects $cells] {
+  # Every leaf pin of the level, the blocks' pins included: the level's SDC
+  # gives them the cells' limit, since a block's views carry none.
+  foreach pin [get_pins *] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
       error "swap: no slew at [get_full_name $pin] ($slew)"

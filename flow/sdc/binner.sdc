@@ -51,6 +51,13 @@ set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load         4                                  [all_outputs]
 
+# Slew: the cells' own limit (320 ps at SS), set for the whole design so that
+# it reaches the slices' pins too, where their timing views carry no limit.
+# Without it, flat timing of run 034 read 296 pins inside the slices over
+# 320 ps at SS, up to 578.5 ps: each the first cell after a slice input on a
+# long broadcast net, which neither level's repair or sign-off had judged.
+set_max_transition 320 [current_design]
+
 # Budget references
 set clk_outside  [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
