@@ -636,6 +636,19 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,751
      - 36,847
+   * - 035
+     - 2026-12-26
+     - 6aea3d2
+     - 211ecd1
+     - binner
+     - run 034's routed top, swap stage balancing the slice clocks
+     - +10.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 5,751
+     - 36,847
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -683,3 +696,5 @@ of cells.
      - 031_balanced_slices.rst
    * - 034
      - 034_clean_signoff.rst
+   * - 035
+     - 035_swap_balance.rst
