@@ -577,11 +577,21 @@ and the top's clock tree stage puts a chain of buffers beside each slice
 clock pin until the slice's mean lies nearest the top's own at SS and FF
 (three BUFx4 each in run 031). In the flat design the chain's last buffer
 also drives the slice's own clock wire, which the view leaves out, and the
-slices then came 25 to 31 ps late at SS; the two buffers nearest each pin
-take the SLVT flavour on the routed database, 10 ps earlier at SS. The
-routed trunk moves the slice pins' arrival, which the tree stage does not
-foresee: in run 034 they spread over 32.6 ps at SS, against 5.9 ps in run
-031, from the same tree. SRAM clock pins join the register tree. Clock gates with a test enable
+slices then came 25 to 31 ps late at SS. The routed trunk also moves the
+slice pins' arrival, which the tree stage does not foresee: in run 034 they
+spread over 32.6 ps at SS, against 5.9 ps in run 031, from the same tree.
+On the routed and extracted top, the swap stage therefore gives the chain's
+buffers the SLVT flavour one at a time, while the slice's registers come
+nearer the top's mean at the worse of SS and FF (4 to 10 ps a buffer at SS
+in run 035). A flavour only brings a slice earlier, so a slice that the
+routed trunk leaves early keeps its chain as built. SRAM clock pins join
+the register tree.
+
+The slices' timing views carry no slew limit on their pins. The top's SDC
+sets the cells' limit (320 ps at SS) on the whole design, so that the top's
+repairs and its sign-off judge the slew at every slice input too: without
+it, run 034's long broadcast nets reached the slices' first cells at up to
+578.5 ps (run 035). Clock gates with a test enable
 (``bin_clock_gate``) gate the broadcast registers and the slice input queue's
 entries.
 

@@ -53,15 +53,21 @@ read_spef $::env(TARGET_SPEF)
 # ============================================================================
 
 # Clock-path slew limits are noted as the SDC sets them, so that the check
-# applies as soon as the SDC carries one.
+# applies as soon as the SDC carries one: a limit with -clock_path, or one
+# without -data_path (on the design, it reaches the clock pins too).
 set clock_slew_limits {}
 rename ::set_max_transition ::target_set_max_transition
 proc ::set_max_transition {args} {
-  if {"-clock_path" in $args} {
+  if {"-clock_path" in $args || "-data_path" ni $args} {
     lassign [lsearch -all -inline -not -glob $args -*] value objects
     set names {}
     foreach object $objects {
-      lappend names [get_name $object]
+      # A design is named by a string, not an object
+      if {$object eq [current_design]} {
+        lappend names $object
+      } else {
+        lappend names [get_name $object]
+      }
     }
     lappend ::clock_slew_limits [list $value $names]
   }

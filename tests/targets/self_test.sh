@@ -86,5 +86,22 @@ for mode in func shift; do
 done
 grep -E "^Clock-pin slew" "$scratch/slew.txt"
 
+# A limit on the whole design reaches the clock pins as well.
+cp "$slice_sdc" "$sdc_copy"
+printf '\nset_max_transition 20 [current_design]\n' >> "$sdc_copy"
+python3 tests/targets/targets.py --only clock --out "$scratch/slew_design" --slice-sdc "$sdc_copy" "${options[@]}" \
+  > "$scratch/slew_design.txt" 2>&1
+for mode in func shift; do
+  for corner in SS FF; do
+    if grep -q -E "^Clock-pin slew, bin_slice, clk, $mode, $corner .* FAIL$" "$scratch/slew_design.txt"; then
+      echo "self_test: design slew at 20 ps, $mode $corner: FAIL, as expected"
+    else
+      echo "self_test: design slew at 20 ps, $mode $corner: no failing row"
+      failed=1
+    fi
+  done
+done
+grep -E "^Clock-pin slew" "$scratch/slew_design.txt"
+
 if [ $failed -eq 0 ]; then echo "self_test: PASS"; else echo "self_test: FAIL"; fi
 exit $failed
