@@ -649,6 +649,71 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,751
      - 36,847
+   * - 036
+     - 2026-12-26
+     - fd4163c
+     - 211ecd1
+     - binner
+     - design-wide slew limit, placement
+     - +12.3
+     - 0
+     - +33.8
+     - 
+     - 
+     - 5,212
+     - 32,617
+   * - 036
+     - 2026-12-26
+     - fd4163c
+     - 211ecd1
+     - binner
+     - design-wide slew limit, tree
+     - +10.7
+     - 0
+     - +4.2
+     - 
+     - 
+     - 5,715
+     - 36,883
+   * - 036
+     - 2026-12-26
+     - fd4163c
+     - 211ecd1
+     - binner
+     - design-wide slew limit, global route
+     - -5.6
+     - -29.2
+     - -0.3
+     - 0
+     - 
+     - 5,800
+     - 37,520
+   * - 036
+     - 2026-12-26
+     - fd4163c
+     - 211ecd1
+     - binner
+     - design-wide slew limit, detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - 036
+     - 2026-12-26
+     - fd4163c
+     - 211ecd1
+     - binner
+     - ECO: stopped, 170 routing violations after its reroute
+     - -16.6 (before repair)
+     - 
+     - -8.5 (before repair)
+     - 
+     - 170
+     - 
+     - 
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -698,3 +763,5 @@ of cells.
      - 034_clean_signoff.rst
    * - 035
      - 035_swap_balance.rst
+   * - 036
+     - 036_slice_pin_slew.rst
