@@ -637,7 +637,10 @@ slice came out identical to run 027 and passed the sign-off command. The
 top differed from run 031 from the tree stage on; it missed one pin's slew
 at sign-off by 1.5 ps, flat timing by 2.9 ps and the balance of the
 slices' registers against the top's by 1.1 ps, so the design is not yet
-signed off.
+signed off. Run 035 balanced the slices' clocks by flavour on run 034's
+routed top (section 9), and run 036 rebuilt the top with the slew limit on
+the whole design; its ECO stage's reroute left 170 routing violations, so
+the top at that commit has no layout to sign off. No RTL changed.
 
 11. Changes from the plan
 =========================

@@ -80,12 +80,28 @@ the sign-off command and the own checks did not run.
 Cause, as far as read
 =====================
 
-The congestion report and the layout picture of this run were not read
-before the session's end, so the cause is not settled. What the logs show:
-the slew repair at placement found 256 more misses than in run 034 and the
-top grew by 1.3% of cell area by global route; the ECO's repairs and its
-removal of whole nets' wires fell in the same crowded south end of the
-centre column.
+The cause is not settled; the congestion map and the layout picture of the
+failed ECO were not read, since the stage saves no database when it stops.
+What was read:
+
+- Before the ECO, the routed layout is no more crowded where the
+  violations lie than run 034's: in the window x = 200 to 240 um,
+  y = 0 to 60 um, run 036's routed database has 7,373 cells, 2,669 of them
+  buffers, at 42.4% cell area, against run 034's 7,437, 2,683 and 43.0%
+  (an own count of standard cells by their centres, taps, fill and decap
+  left out). Over the whole top, run 036 has 37,520 cells against 36,518.
+- Of the 170 violations in the ECO's report, 62 touch a supply net (VSS
+  36, VDD 26), 50 a net that the ECO created (names from net14000 on), and
+  a few the clock nets ``pclk``, ``clknet_0_pclk``,
+  ``u_broadcast.east_data_clk`` and the west data copy's gated clock.
+- Run 034's ECO routed in one attempt; run 036's needed three, and before
+  each of the last two it removed the wires of every net of a cell, a clock
+  leaf net among them (``clknet_leaf_288_clk_regs``, and the leaf net of
+  ``u_broadcast.u_gate_west_data``), which the router then had to route
+  again among the ECO's new cells.
+
+So the placement is not the evident cause; the restarts, with whole clock
+nets rerouted next to the ECO's cells, are the first suspect.
 
 Not run
 =======
