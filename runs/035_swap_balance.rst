@@ -107,6 +107,17 @@ the slice pins, so that the top's repairs buffer these nets and its
 sign-off judges them. That change reaches every stage of the top from the
 floorplan on: run 036 rebuilds the top.
 
+Targets check
+=============
+
+With the design-wide limit, the targets check's clock-pin slew rows now
+apply to the top as well, since a limit on the design reaches the clock
+pins (commit 176d058). On run 035's top they read 126.5 ps at SS and
+122.4 ps at FF on clk (at ``u_slice0_clock_buffer19706/A``) and 53.7 and
+26.9 ps on pclk, against 320 ps, in both modes. ``make targets-self-test``
+passed on this build, with its new case: a 20 ps limit on the whole slice
+design fails every slice clock-pin row, in both modes at SS and FF.
+
 Not run
 =======
 
