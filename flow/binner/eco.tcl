@@ -13,3 +13,12 @@
 # may add 3%.
 set eco_hold_margin_ps 10
 set eco_hold_buffer_percent 3
+
+# Run 036's reroute of the changed nets alone stopped twice on pins without
+# an access point (DRT-1231) on cells that the repair had not touched; with
+# those cells' nets removed as well, the third attempt held 170 violations
+# (shorts and spacing on M2 and M3 beside new buffers) through 60 passes.
+# The route stage laid the same placement clean from its global routes, so
+# the top's ECO removes every signal wire and routes all nets again from
+# theirs.
+set eco_route_from_guides 1

@@ -12,6 +12,7 @@ source $flow_dir/common/built.tcl
 set eco_hold_margin_ps $eco_margin_ps
 set eco_slew_margin_pct 10
 set eco_hold_buffer_percent 1
+set eco_route_from_guides 0
 if {[file exists $flow_dir/$level/eco.tcl]} {
   source $flow_dir/$level/eco.tcl
 }
@@ -200,6 +201,28 @@ check_placement -verbose
 set wires_before [dict create]
 foreach net [$block getNets] {
   dict set wires_before [$net getName] [wire_signature $net]
+}
+
+# A level that sets eco_route_from_guides has every signal wire removed
+# here, and the router lays all nets again along their global routes (the
+# guides of the route stage, and the incremental global route's for the
+# changed nets). Every such net must have guides.
+if {$eco_route_from_guides} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+        && [llength [$net getGuides]] == 0} {
+      error "eco: net [$net getName] has no global route to follow"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: every signal wire removed ($removed nets); detailed routing starts from the global routes"
 }
 
 # The router keeps the existing wires, but its first two passes still visit
