@@ -124,10 +124,11 @@ for mode in $modes; do
     figure() { awk -v key="$1" '$1 == key { print $2 }' "$dir/figures.txt"; }
     verdict=$(figure verdict)
     [ "$verdict" = PASS ] || status=1
-    rows="$rows$(printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %8s %8s  %s' \
+    rows="$rows$(printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %6s %6s %8s %8s  %s' \
       "$mode" "$corner" \
       "$(figure setup_wns)" "$(figure setup_tns)" "$(figure setup_failing)" \
       "$(figure hold_wns)" "$(figure hold_tns)" "$(figure hold_failing)" \
+      "$(figure slew_violations)" "$(figure cap_violations)" \
       "$(figure unconstrained)" "$(figure unannotated)" "$verdict")\n"
     while read -r reason; do
       rows="$rows$(printf '%15s %s' '' "$reason")\n"
@@ -144,11 +145,12 @@ done
   echo "  netlists    $top_netlist, $slice_netlist"
   echo "  parasitics  $parasitics"
   echo "  constraints $sdc"
+  echo "  slew, load  pins over the cells' and the SDC's limits"
   echo
-  printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %8s %8s  %s\n' \
-    mode corner "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail uncons unannot verdict
-  printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %8s %8s\n' \
-    "" "" ps ps "" ps ps "" "" ""
+  printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %6s %6s %8s %8s  %s\n' \
+    mode corner "setup WNS" "setup TNS" fail "hold WNS" "hold TNS" fail slew load uncons unannot verdict
+  printf '%-6s %-6s %9s %10s %6s %9s %10s %6s %6s %6s %8s %8s\n' \
+    "" "" ps ps "" ps ps "" pins pins "" ""
   printf "$rows"
   echo
   if [ $status -eq 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; fi

@@ -136,6 +136,26 @@ foreach {check side} {setup max hold min} {
     lappend failures "negative $check slack"
   }
 }
+
+# ============================================================================
+# Slew and load
+# ============================================================================
+
+# The limits of the cells' Liberty and of the SDC on every leaf pin of both
+# levels: the slices' timing views carry none on their own pins, so only
+# the flat design judges the first cells inside a slice.
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+dict set figures slew_violations $slew_count
+dict set figures cap_violations $cap_count
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/limits_failing.txt
+if {$slew_count > 0} {
+  lappend failures "$slew_count pins over their slew limit"
+}
+if {$cap_count > 0} {
+  lappend failures "$cap_count pins over their capacitance limit"
+}
+
 dict set figures unannotated $unannotated
 dict set figures unconstrained_explained $explained
 dict set figures unconstrained $unexplained

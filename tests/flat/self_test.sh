@@ -84,6 +84,9 @@ cmp -s "$top_spef" "$out/inputs/top.spef" && { echo "self_test: no net of the to
 # The slice module under another name, so that the slices link as black boxes
 sed 's/^module bin_slice\b/module bin_slice_renamed/' "$slice_netlist" > "$out/inputs/slice.v"
 
+# A slew limit of 20 ps on the whole design, which every pin misses
+{ cat "$sdc"; echo 'set_max_transition 20 [current_design]'; } > "$out/inputs/binner_slew.sdc"
+
 common=(--top-netlist "$top_netlist" --slice-netlist "$slice_netlist" --slice-spef "$slice_spef")
 
 # ============================================================================
@@ -104,6 +107,9 @@ expect_failure spef_gap "has no parasitics in the top SPEF" \
 
 expect_failure damaged "unconstrained endpoints" \
   "${common[@]}" --top-spef "$top_spef" --sdc "$out/inputs/binner.sdc"
+
+expect_failure slew_limit "pins over their slew limit" \
+  "${common[@]}" --top-spef "$top_spef" --sdc "$out/inputs/binner_slew.sdc"
 
 # The damaged run must also show the missing output delays and the shorter
 # period, whatever the clean run gave.
