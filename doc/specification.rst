@@ -640,7 +640,10 @@ slices' registers against the top's by 1.1 ps, so the design is not yet
 signed off. Run 035 balanced the slices' clocks by flavour on run 034's
 routed top (section 9), and run 036 rebuilt the top with the slew limit on
 the whole design; its ECO stage's reroute left 170 routing violations, so
-the top at that commit has no layout to sign off. No RTL changed.
+the top at that commit has no layout to sign off. Run 037 routed the top's
+ECO again from the global routes of the whole block, and both levels then
+passed the sign-off command and every own check, flat timing and the
+balance of the slices' clocks included. No RTL changed.
 
 11. Changes from the plan
 =========================

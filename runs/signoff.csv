@@ -21,16 +21,16 @@ binner,bench_fullscreen_cycles,509
 binner,bench_fullscreen_first_cycles,253
 binner,bench_prim_rate_mps,890.3
 binner,bench_scattered_rate_mps,361.9
-binner,cell_area_um2,5751.31
+binner,cell_area_um2,5815.93
 binner,core_area_um2,94951.5
 binner,die_area_um2,96369.3
 binner,excepted_endpoints,308
 binner,exceptions,8
-binner,hold_slack_ns,0.007484
+binner,hold_slack_ns,0.005961
 binner,max_delays_ns,10.943
 binner,period_ns,0.943
-binner,power_mw,158.672
-binner,setup_slack_ns,0.010093
+binner,power_mw,158.488
+binner,setup_slack_ns,0.015404
 binner,synth_cells,31259
 binner,timed_endpoints,33814
-binner,wire_length_um,528030
+binner,wire_length_um,528776

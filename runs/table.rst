@@ -714,6 +714,45 @@ gives the RTL's commit at the time of the run.
      - 170
      - 
      - 
+   * - 037
+     - 2026-12-26
+     - cf7cb02
+     - 211ecd1
+     - binner
+     - run 036's routed top, ECO rerouting every net from its global route
+     - +0.4
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 5,816
+     - 37,735
+   * - 037
+     - 2026-12-26
+     - cf7cb02
+     - 211ecd1
+     - binner
+     - final, after the swap stage
+     - +15.7
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 5,816
+     - 37,735
+   * - 037
+     - 2026-12-26
+     - cf7cb02
+     - 211ecd1
+     - binner
+     - run 037's top, sign-off: PASS
+     - +15.4
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -765,3 +804,5 @@ of cells.
      - 035_swap_balance.rst
    * - 036
      - 036_slice_pin_slew.rst
+   * - 037
+     - 037_eco_full_reroute.rst
