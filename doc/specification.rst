@@ -328,10 +328,14 @@ buffer. A touched bit for each tile and buffer (1,024 flip-flops) marks a mask
 as live. The first touch of a tile in a batch writes the single bit in one
 cycle. A later touch reads in one cycle and writes the OR in the next. A touch
 of the tile that the engine is already updating is merged into the pending
-write, so a run of touches of one tile costs one cycle each. A bank therefore
-keeps one tile a cycle on first touches and on runs of one tile, and one every
-two cycles otherwise. ``TILES_PER_CYCLE`` speeds the walk over tiles that the
-test drops, which cost no SRAM access.
+write, so a run of touches of one tile costs one cycle each. The engine also
+keeps the word that it wrote last, and a later touch of that tile ORs into the
+kept word without a read. Every write therefore either sets a single bit (a
+first touch) or keeps every bit that the word holds, and within a batch no
+update reads the word that its port wrote last. A bank keeps one tile a cycle
+on first touches and on runs of one tile, and one every two cycles otherwise.
+``TILES_PER_CYCLE`` speeds the walk over tiles that the test drops, which cost
+no SRAM access.
 
 When a close flag has passed both engines, the buffers swap, provided that
 ``bin_drain`` has finished the other buffer; otherwise binning waits.

@@ -806,3 +806,5 @@ of cells.
      - 036_slice_pin_slew.rst
    * - 037
      - 037_eco_full_reroute.rst
+   * - 038
+     - 038_mask_update_checks.rst
