@@ -69,3 +69,23 @@ the committed model.
 
 ``make reset-sim`` and ``make scan-sim``, which load the same model, pass
 on run 037's netlists with it (129 s and 436 s).
+
+Unknown word while idle
+=======================
+
+The project's three SRAM models held their last word read while the macro
+was idle, where the kit's model of the 256x64 returns an unknown word. They
+now return an unknown word after a cycle without an access, so that the
+bench no longer passes a design that uses a word the macro does not hold.
+With them (and the checks above), on run 037's folder:
+
+- ``signoff run --only bench,gatesim`` of the slice: bench 15 of 15,
+  gate-level simulation 24 of 24 (9.7 min with 3 jobs);
+- the same of the top: bench 16 of 16, gate-level simulation 24 of 24
+  (7.0 min with 4 jobs);
+- the reset simulation (every control output known at every edge after
+  reset; 116 s) and the scan simulation (8 slice and 40 top chains; 369 s)
+  on run 037's netlists: PASS.
+
+No design fault was injected to show that the bench fails a use of an
+idle macro's word.

@@ -13,13 +13,18 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
 
-  // Plain write, unlike the kit's model, which ORs into the old word
+  // Plain write, unlike the kit's model, which ORs the new word into the
+  // old. The output is unknown after a cycle without an access, as in the
+  // kit's model of the 256x64, so that the bench fails a design that uses a
+  // word that the macro does not hold.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -13,13 +13,18 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Plain write, unlike the kit's model, which ORs the new word into the old
+  // Plain write, unlike the kit's model, which ORs the new word into the
+  // old. The output is unknown after a cycle without an access, as in the
+  // kit's model of the 256x64, so that the bench fails a design that uses a
+  // word that the macro does not hold.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
+    end else begin
+      rd_out <= 'x;
     end
   end
 
