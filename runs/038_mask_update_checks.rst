@@ -80,9 +80,9 @@ bench no longer passes a design that uses a word the macro does not hold.
 With them (and the checks above), on run 037's folder:
 
 - ``signoff run --only bench,gatesim`` of the slice: bench 15 of 15,
-  gate-level simulation 24 of 24 (9.7 min with 3 jobs);
+  gate-level simulation 24 of 24 (8.1 min with 3 jobs);
 - the same of the top: bench 16 of 16, gate-level simulation 24 of 24
-  (7.0 min with 4 jobs);
+  (5.7 min with 4 jobs);
 - the reset simulation (every control output known at every edge after
   reset; 116 s) and the scan simulation (8 slice and 40 top chains; 369 s)
   on run 037's netlists: PASS.
