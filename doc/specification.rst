@@ -649,6 +649,14 @@ ECO again from the global routes of the whole block, and both levels then
 passed the sign-off command and every own check, flat timing and the
 balance of the slices' clocks included. No RTL changed.
 
+Run 038 added two checks of the mask update to the bench's model of the
+mask SRAM (section 4.4), which catch the two mutants that the sign-off
+command's runs had left, and made the three SRAM models return an unknown
+word after a cycle without an access. Run 039 built both levels with
+``make signoff`` from a clean checkout of the commit with those models:
+every stage repeated the earlier runs' databases byte for byte, and both
+levels passed the sign-off command and every own check. No RTL changed.
+
 11. Changes from the plan
 =========================
 

@@ -753,6 +753,58 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 039
+     - 2026-12-26
+     - b5c57c4
+     - 211ecd1
+     - bin_slice
+     - make signoff, clean checkout: identical to run 034
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 039
+     - 2026-12-26
+     - b5c57c4
+     - 211ecd1
+     - bin_slice
+     - run 039's slice, sign-off: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 039
+     - 2026-12-26
+     - b5c57c4
+     - 211ecd1
+     - binner
+     - make signoff, final: identical to run 037
+     - +15.7
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,816
+     - 37,735
+   * - 039
+     - 2026-12-26
+     - b5c57c4
+     - 211ecd1
+     - binner
+     - run 039's top, sign-off: PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -808,3 +860,5 @@ of cells.
      - 037_eco_full_reroute.rst
    * - 038
      - 038_mask_update_checks.rst
+   * - 039
+     - 039_clean_signoff.rst
