@@ -89,6 +89,17 @@ names  = ["bcast_state[245]", "bcast_state[246]", "bcast_state[247]", "bcast_sta
 reason = "the slot and reserved bits of the state word matter only at the top, and the last pixel row is computed modulo 128 tiles, so H = 128 needs no bit 7"
 
 # ============================================================================
+# Faults
+# ============================================================================
+
+# The mask SRAM's model returns an unknown word after a cycle without an
+# access; a drain that takes a mask a cycle late, after an idle cycle, must
+# fail the bench.
+[[fault]]
+patch = "tests/faults/sram_idle_mask.patch"
+fails = "bench"
+
+# ============================================================================
 # Power
 # ============================================================================
 

@@ -139,6 +139,21 @@ names  = ["axi_bid", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "all writes share one ID, so axi_bid is ignored, and APB addresses are word aligned"
 
 # ============================================================================
+# Faults
+# ============================================================================
+
+# The state and tail tables' models return an unknown word after a cycle
+# without an access; a wrapper that skips a repeated read, relying on the
+# macro to hold its output, must fail the bench.
+[[fault]]
+patch = "tests/faults/sram_idle_state.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_idle_tail.patch"
+fails = "bench"
+
+# ============================================================================
 # Power
 # ============================================================================
 

@@ -40,8 +40,8 @@ mkdir -p build/ci
 # Function
 # ============================================================================
 
-step lock_design_bench signoff_step signoff/binner.toml --only lock,design,bench,mutants,coverage --out build/ci/binner_function
-step slice_lock        signoff_step signoff/bin_slice.toml --only lock,design --out build/ci/bin_slice_function
+step lock_design_bench signoff_step signoff/binner.toml --only lock,design,bench,mutants,coverage,faults --out build/ci/binner_function
+step slice_lock        signoff_step signoff/bin_slice.toml --only lock,design,faults --out build/ci/bin_slice_function
 
 # ============================================================================
 # Slice through global placement, and the floorplan and scan targets
