@@ -99,6 +99,13 @@ reason = "the slot and reserved bits of the state word matter only at the top, a
 patch = "tests/faults/sram_idle_mask.patch"
 fails = "bench"
 
+# The model's mask update checks start once the port has been idle for 16
+# cycles and fail a run in which they never started; a port that reads at
+# every idle cycle changes no output but must fail the bench.
+[[fault]]
+patch = "tests/faults/mask_port_busy.patch"
+fails = "bench"
+
 # ============================================================================
 # Power
 # ============================================================================

@@ -45,6 +45,14 @@ module fakeram_256x64 (
     end
   end
 
+  // A port that is never idle for 16 cycles would leave the checks off
+  // without a word, so a run in which they never started fails.
+  final begin
+    if (!checks_on) begin
+      $error("%m: the mask update checks never started: the port was never idle for 16 cycles");
+    end
+  end
+
   // A write is either a tile's first touch in its batch, which writes a
   // single bit, or an update, which keeps every bit that the word holds and
   // adds its own. This fails a write that drops a bit of the word without
