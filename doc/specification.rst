@@ -457,7 +457,17 @@ orientations. Their Liberty is typical only (218 ps clock to output, 50 ps
 setup and hold), so they carry a 10% derate, and every figure that rests on
 them is an estimate. Each sits behind a wrapper, and the bench uses a
 simulation model of the project's own that writes plainly, since the kit's
-model ORs writes into the old word.
+model ORs writes into the old word. Each model returns an unknown word after
+a cycle without an access, as the kit's model of the 256x64 does, so that
+the bench fails a design that relies on a macro holding its output while
+idle. Three deliberate faults, one for each macro type, rely on that: the
+drain taking a mask a cycle late after an idle cycle, and the state and
+tail tables' wrappers skipping a read of the word read last. The mask
+model's checks of the mask update (section 4.4) start once the port has
+been idle for 16 cycles, and a run in which they never started fails; a
+fourth fault, a mask port that reads at every idle cycle, shows it. The
+sign-off command's faults check plants each fault in a copy of the project
+and requires the bench to fail.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -656,6 +666,14 @@ word after a cycle without an access. Run 039 built both levels with
 ``make signoff`` from a clean checkout of the commit with those models:
 every stage repeated the earlier runs' databases byte for byte, and both
 levels passed the sign-off command and every own check. No RTL changed.
+
+Run 040 added the four deliberate faults of section 7 and the mask model's
+check that its checks started. The three faults that rely on a held word
+passed every bench run with the SRAM models as they were before run 038,
+which hold their output, and failed the bench with the present models; the
+busy mask port passed without the new check and failed with it. The
+sign-off command then ran whole at both levels on run 037's layout, the
+faults check included. No RTL and no layout changed.
 
 11. Changes from the plan
 =========================

@@ -805,6 +805,32 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 040
+     - 2026-12-26
+     - 315985d
+     - 211ecd1
+     - bin_slice
+     - run 037's slice, sign-off with faults: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 040
+     - 2026-12-26
+     - 315985d
+     - 211ecd1
+     - binner
+     - run 037's top, sign-off with faults: PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -862,3 +888,5 @@ of cells.
      - 038_mask_update_checks.rst
    * - 039
      - 039_clean_signoff.rst
+   * - 040
+     - 040_sram_model_faults.rst
