@@ -675,6 +675,10 @@ busy mask port passed without the new check and failed with it. The
 sign-off command then ran whole at both levels on run 037's layout, the
 faults check included. No RTL and no layout changed.
 
+Run 041 built both levels with ``make signoff`` from a clean checkout on a
+replaced build machine; both levels passed the sign-off command and every
+own check, with every figure as in runs 039 and 040. No RTL changed.
+
 11. Changes from the plan
 =========================
 

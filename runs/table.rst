@@ -831,6 +831,58 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 041
+     - 2026-12-27
+     - 3210a72
+     - 211ecd1
+     - bin_slice
+     - make signoff, clean checkout, new machine
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 041
+     - 2026-12-27
+     - 3210a72
+     - 211ecd1
+     - bin_slice
+     - run 041's slice, sign-off: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 041
+     - 2026-12-27
+     - 3210a72
+     - 211ecd1
+     - binner
+     - make signoff, final
+     - +15.7
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,816
+     - 37,735
+   * - 041
+     - 2026-12-27
+     - 3210a72
+     - 211ecd1
+     - binner
+     - run 041's top, sign-off: PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -890,3 +942,5 @@ of cells.
      - 039_clean_signoff.rst
    * - 040
      - 040_sram_model_faults.rst
+   * - 041
+     - 041_clean_signoff_new_machine.rst
