@@ -148,10 +148,12 @@ The sign-off command's DRC reads a sample of windows, and ``--seed`` draws
 another. Run with ``--only drc --seed N`` and an own ``--out`` on this
 run's build folder, beside the run above (3 to 5 jobs each).
 
-Which windows a sample drew was read from the window layouts that the
-command leaves in its output folder: a window is known by the bounding box
-of its layer 1/0 shapes, the same for the same window in every sample (two
-windows with the same box would count once).
+Which windows a sample drew was counted by ``flow/common/drc_windows.py``
+from the window layouts that the command leaves in its output folder: a
+window is known by the bounding box of its layer 1/0 shapes, the same for
+the same window in every sample (two windows with the same box would count
+once). The script stops with an error on a folder without window layouts
+(tried on one).
 
 - Slice, seeds 2 to 14 (13 samples, 7.4 to 8.9 min each, 3 jobs): 36
   windows each, 0 violations in every one. With the whole run's own sample
