@@ -163,7 +163,9 @@ once). The script stops with an error on a folder without window layouts
   drawn at random would share about 9.5, so the draw seems not to be
   uniform; the command's documentation says only that ``--seed`` draws
   others. The other 48 windows were not checked by it.
-- Top, seed 3 (40.4 min, 4 jobs): 194 windows, 0 violations (122,924
-  markers in 19 rules that the command's note says stock blocks break
-  too). With the whole run's own sample: 270 distinct windows of the top's
-  968. The other 698 were not checked by it.
+- Top, seeds 3 to 7 (5 samples, 31.3 to 40.4 min each, 4 or 5 jobs): 194
+  windows each, 0 violations in every one (122,924 to 125,879 markers in
+  19 or 20 rules that the command's note says stock blocks break too).
+  With the whole run's own sample they drew 469 distinct windows of the
+  top's 968, adding 76, 58, 52, 43 and 46 windows in turn. The other 499
+  were not checked by it.
