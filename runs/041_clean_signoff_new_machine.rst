@@ -159,10 +159,10 @@ once). The script stops with an error on a folder without window layouts
   windows each, 0 violations in every one. With the whole run's own sample
   they drew 88 distinct windows of the slice's 136; the count grew by 0 to
   2 windows a sample after the eighth (83 after seed 8, 88 after seed 13,
-  and seed 14 added none). Two samples shared 16 windows, where 36 of 136
-  drawn at random would share about 9.5, so the draw seems not to be
-  uniform; the command's documentation says only that ``--seed`` draws
-  others. The other 48 windows were not checked by it.
+  and seed 14 added none). The run's own sample and seed 2's shared 16
+  windows, where two draws of 36 of 136 at random would share about 9.5, so
+  the draw seems not to be uniform; the command's note says only that
+  ``--seed`` draws others. The other 48 windows were not checked by it.
 - Top, seeds 3 to 7 (5 samples, 31.3 to 40.4 min each, 4 or 5 jobs): 194
   windows each, 0 violations in every one (122,924 to 125,879 markers in
   19 or 20 rules that the command's note says stock blocks break too).
