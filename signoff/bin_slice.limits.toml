@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 75.924 x 165.000 um at 53% utilization
+max = 12528

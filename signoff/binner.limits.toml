@@ -59,3 +59,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_prim_rate_mps" # FIGURE prim_rate_mps from the sustained small-triangle workload
 min = 530
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 439.020 x 219.510 um, 2:1
+max = 96370
