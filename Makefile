@@ -271,6 +271,31 @@ handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
 	ls -l $(HANDOFF)/*
 
 # ============================================================================
+# Late ECO: one discard mode per rectangle
+# ============================================================================
+
+# The frozen RTL, bench and model stay as they are. The ECO's sources are a
+# copy with the patches of eco/ applied, rebuilt when the content of the
+# frozen files or the patches changes.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_FROZEN  := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/sram/*.sv model/*.sv))
+
+$(ECO)/stamps/sources: FORCE $(ECO_PATCHES) $(ECO_FROZEN)
+	$(stamp)
+
+$(ECO_SRC)/patched: $(ECO)/stamps/sources
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

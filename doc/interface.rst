@@ -245,13 +245,21 @@ order of the primitive box (``x0`` in its low 12 bits, then ``y0``, ``x1``,
      - Bit i enables rectangle i
    * - 244
      - ``inclusive``
-     - Discard mode of the set: 1 inclusive, 0 exclusive
+     - Discard mode of the set: 1 inclusive, 0 exclusive (with ``rect_modes``
+       at 0)
    * - 250:245
      - ``slot``
      - Slot written by this packet (viewport in 250:247, version in 246:245)
-   * - 255:251
-     - reserved
-     - Stored and broadcast unchanged, ignored by the binning
+   * - 254:251
+     - ``rect_inclusive[3:0]``
+     - Bit i gives the mode of rectangle i (with ``rect_modes`` at 1)
+   * - 255
+     - ``rect_modes``
+     - 1: one discard mode per rectangle, from ``rect_inclusive[3:0]``
+
+Bits 255:251 have this meaning in the ECO revision of the design. In the frozen
+revision (the RTL freeze, section 10 of the Specification) they are reserved:
+stored and broadcast unchanged, and ignored by the binning.
 
 The slot number is taken from the state word, so the first beat can be sent
 without knowing the slot.
@@ -336,8 +344,51 @@ its candidate tiles are those that the clipped box overlaps.
 
 The discard test applies when the slot has been written and at least one of
 ``rect_enable[3:0]`` is set. With no rectangle enabled, or an unwritten slot,
-every candidate tile is kept, in either mode. For a candidate tile ``T``, let
-``P`` be the part of the clipped box inside ``T``.
+every candidate tile is kept, whatever the modes. For a candidate tile ``T``,
+let ``P`` be the part of the clipped box inside ``T``.
+
+Each enabled rectangle is inclusive or exclusive. With ``rect_modes`` (bit 255)
+at 1, rectangle ``i`` is inclusive when ``rect_inclusive[i]`` (bit 251+i) is 1,
+and bit 244 is ignored. With ``rect_modes`` at 0, all four rectangles take the
+mode of bit 244 and bits 254:251 are ignored, so that a state word with bit 255
+at 0 bins exactly as in the frozen revision. A pixel survives when it lies
+inside no enabled exclusive rectangle and, if any rectangle is enabled as
+inclusive, inside at least one enabled inclusive rectangle.
+
+``T`` is dropped in either of these cases, and kept otherwise:
+
+- ``P`` lies wholly inside one enabled exclusive rectangle;
+- at least one rectangle is enabled as inclusive, and ``P`` overlaps no enabled
+  inclusive rectangle.
+
+The test is conservative: a tile is kept unless one of the two cases proves
+that no pixel of ``P`` survives. A ``P`` that only the union of two or more
+exclusive rectangles covers is kept, and so is a ``P`` whose overlap with the
+inclusive rectangles lies wholly inside exclusive ones.
+
+A rectangle with ``x0 > x1`` or ``y0 > y1`` is empty. An empty exclusive
+rectangle discards nothing. An empty inclusive rectangle holds no pixel, so it
+counts as enabled inclusive but never keeps a tile: when every enabled
+inclusive rectangle is empty, every candidate tile is dropped. The table below
+lists the outcome by the kinds of rectangle enabled.
+
+.. list-table:: Discard test by enabled rectangles
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Enabled rectangles
+     - ``T`` is kept when
+   * - None, or unwritten slot
+     - always
+   * - Exclusive only
+     - ``P`` lies wholly inside none of them
+   * - Inclusive only
+     - ``P`` overlaps at least one of them
+   * - Both kinds
+     - ``P`` overlaps an inclusive one and lies wholly inside no exclusive one
+
+The frozen revision reads no bit above 244. Its rule is the one above with
+every rectangle in the mode of bit 244:
 
 - Exclusive mode (bit 244 is 0): pixels inside an enabled rectangle are
   discarded. ``T`` is dropped when ``P`` lies wholly inside one enabled
@@ -346,10 +397,8 @@ every candidate tile is kept, in either mode. For a candidate tile ``T``, let
   survive. ``T`` is dropped when ``P`` overlaps no enabled rectangle; otherwise
   it is kept.
 
-The test is conservative: a tile is kept unless the test proves that no pixel
-of ``P`` survives. In exclusive mode, a ``P`` that only the union of two or more
-rectangles covers is kept. A rectangle with ``x0 > x1`` or ``y0 > y1`` is empty:
-it discards nothing in exclusive mode and keeps nothing in inclusive mode.
+A state word that sets bit 255 therefore bins differently in the two
+revisions, and one that leaves it at 0 bins the same.
 
 4.4 Batches
 -----------

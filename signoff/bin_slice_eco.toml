@@ -1,0 +1,95 @@
+# ============================================================================
+# bin_slice_eco.toml  Sign-off of the slice after the late ECO
+# ============================================================================
+
+include = "signoff/bin_slice.limits.toml"
+design  = "designs/bin_slice_eco.json"
+
+[files]
+synth = "build/eco/bin_slice/1_synth.v"
+odb   = "build/eco/bin_slice/final.odb"
+gds   = "build/eco/bin_slice/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/bin_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/bin_slice.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every slice port has 450 ps outside the slice, since all of them meet top
+# registers across at most about 190 um of the top's wiring.
+[[timing.port]]
+name      = ["bcast_*", "rst_n", "cfg_*", "drain_*", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# In shift the tester gives every port half the 10 ns period.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# A mid-size buffer drives each input, clocks included, and each output sees
+# the top's first buffer and a short stub of wire.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The kit's model ORs each write into the old word.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+# The slice is tested inside the top's bench, whose state and tail tables
+# need their models too.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/sram/fakeram7_2048x39.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the eight chains by placement, after synthesis"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["bcast_state[245]", "bcast_state[246]", "bcast_state[247]", "bcast_state[248]", "bcast_state[249]",
+          "bcast_state[250]", "cfg_height[7]"]
+reason = "the slot bits of the state word matter only at the top, and the last pixel row is computed modulo 128 tiles, so H = 128 needs no bit 7"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
