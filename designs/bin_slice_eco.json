@@ -10,7 +10,9 @@
     "build/eco/src/rtl/slice/bin_drain.sv",
     "build/eco/src/rtl/slice/bin_slice.sv"
   ],
-  "inc": [],
+  "inc": [
+    "build/eco/src"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -42,7 +44,9 @@
       "build/eco/src/rtl/top/binner.sv",
       "build/eco/src/tb/binner_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -24,7 +24,9 @@
     "build/eco/src/rtl/top/bin_return_pipe.sv",
     "build/eco/src/rtl/top/binner.sv"
   ],
-  "inc": [],
+  "inc": [
+    "build/eco/src"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -54,7 +56,9 @@
     "files": [
       "build/eco/src/tb/binner_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -1,8 +1,16 @@
 diff --git a/rtl/slice/bin_footprint.sv b/rtl/slice/bin_footprint.sv
-index d228568..c9d816a 100644
+index d228568..69c3122 100644
 --- a/rtl/slice/bin_footprint.sv
 +++ b/rtl/slice/bin_footprint.sv
-@@ -16,7 +16,8 @@ module bin_footprint #(
+@@ -7,6 +7,7 @@ module bin_footprint #(
+ ) (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         scan_en,
+   input  logic [7:0]   cfg_width,
+   input  logic [7:0]   cfg_height,
+   input  logic [1:0]   cfg_slice,
+@@ -16,7 +17,8 @@ module bin_footprint #(
    input  logic [5:0]   word_index,
    input  logic [47:0]  word_box,
    input  logic         word_state_ok,
@@ -12,23 +20,60 @@ index d228568..c9d816a 100644
    output logic         word_take,
    input  logic         range_take,
    output logic         range_valid,
-@@ -32,6 +33,7 @@ module bin_footprint #(
+@@ -32,6 +34,8 @@ module bin_footprint #(
    output logic [8:0]   range_row_base,
    output logic         range_test,
    output logic         range_inclusive,
-+  output logic [3:0]   range_rect_inclusive,
++  output logic [3:1]   range_rect_inclusive,
++  output logic         range_inclusive_test,
    output logic [3:0]   range_rect_enable,
    output logic [31:0]  range_rect_x_lo,
    output logic [31:0]  range_rect_x_hi,
-@@ -88,6 +90,7 @@ module bin_footprint #(
+@@ -88,10 +92,15 @@ module bin_footprint #(
    logic [191:0] clip_rects;
    logic [3:0]   clip_enable;
    logic         clip_inclusive;
-+  logic [3:0]   clip_rect_inclusive;
++  logic [3:1]   clip_rect_inclusive;
++  logic         clip_mixed;
++  logic         clip_first_pass;
    logic         clip_test;
    logic [6:0]   clip_y_lo;
    logic         advance_clip;
-@@ -147,15 +150,16 @@ module bin_footprint #(
+   logic         advance_range;
++  logic         word_any_inclusive;
++  logic         word_mixed;
+ 
+   logic [11:0] box_x0;
+   logic [11:0] box_y0;
+@@ -132,30 +141,44 @@ module bin_footprint #(
+   assign scissor_row = local_low(scissor_y0, slice_y ? 6'd0 : 6'd32);
+   assign first_row   = (scissor_row > box_row) ? scissor_row : box_row;
+ 
++  // Rectangle modes. A set that enables rectangles of both modes takes two
++  // passes through the rectangle logic, which works in one mode at a time:
++  // first in the mode opposite to rectangle 0's, then in rectangle 0's.
++  assign word_any_inclusive = |(word_state[243:240] & word_rect_inclusive);
++  assign word_mixed         = word_state_ok & word_any_inclusive & (|(word_state[243:240] & ~word_rect_inclusive));
++
+   // Stage advance
+   assign advance_range = ~range_valid | range_take;
+-  assign advance_clip  = ~clip_valid | advance_range;
++  assign advance_clip  = ~clip_valid | (advance_range & ~clip_first_pass);
+   assign word_take     = advance_clip & word_valid;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      clip_valid <= 1'b0;
++      clip_valid      <= 1'b0;
++      clip_first_pass <= 1'b0;
+     end else if (advance_clip) begin
+-      clip_valid <= word_valid;
++      clip_valid      <= word_valid;
++      clip_first_pass <= word_valid & word_mixed;
++    end else if (advance_range) begin
++      clip_first_pass <= 1'b0;
+     end
+   end
  
    always_ff @(posedge clk) begin
      if (advance_clip) begin
@@ -47,64 +92,24 @@ index d228568..c9d816a 100644
 +      clip_box            <= {bottom, right, top, left};
 +      clip_rects          <= word_state[239:48];
 +      clip_enable         <= word_state[243:240];
-+      clip_inclusive      <= word_state_ok & (|(word_state[243:240] & word_rect_inclusive));
-+      clip_rect_inclusive <= word_rect_inclusive;
++      clip_inclusive      <= word_mixed ? ~word_rect_inclusive[0] : word_any_inclusive;
++      clip_rect_inclusive <= word_rect_inclusive[3:1];
++      clip_mixed          <= word_mixed;
 +      clip_test           <= word_state_ok & (|word_state[243:240]);
 +      clip_y_lo           <= first_row[6:0];
++    end else if (advance_range && clip_first_pass) begin
++      clip_inclusive      <= ~clip_inclusive;
      end
    end
  
-@@ -221,33 +225,35 @@ module bin_footprint #(
-     logic [5:0]  x_high_offset;
-     logic [5:0]  y_low_offset;
-     logic [5:0]  y_high_offset;
-+    logic        inclusive;
- 
--    // Rectangle edges
-+    // Rectangle edges and mode
-     assign rx0 = clip_rects[48*k +: 12];
-     assign ry0 = clip_rects[48*k+12 +: 12];
-     assign rx1 = clip_rects[48*k+24 +: 12];
-     assign ry1 = clip_rects[48*k+36 +: 12];
-+    assign inclusive = clip_rect_inclusive[k];
- 
-     // Edge compares, by mode
--    assign x_low_inside  = rx0 <= (clip_inclusive ? clip_x1 : clip_x0);
--    assign x_high_inside = (clip_inclusive ? clip_x0 : clip_x1) <= rx1;
--    assign y_low_inside  = ry0 <= (clip_inclusive ? clip_y1 : clip_y0);
--    assign y_high_inside = (clip_inclusive ? clip_y0 : clip_y1) <= ry1;
-+    assign x_low_inside  = rx0 <= (inclusive ? clip_x1 : clip_x0);
-+    assign x_high_inside = (inclusive ? clip_x0 : clip_x1) <= rx1;
-+    assign y_low_inside  = ry0 <= (inclusive ? clip_y1 : clip_y0);
-+    assign y_high_inside = (inclusive ? clip_y0 : clip_y1) <= ry1;
-     assign x_overlap     = x_low_inside & x_high_inside & (rx0 <= rx1);
-     assign y_overlap     = y_low_inside & y_high_inside & (ry0 <= ry1);
- 
-     // Rounding offsets, by mode
--    assign x_low_offset  = clip_inclusive ? (slice_x ? 6'd0 : 6'd32) : (slice_x ? 6'd31 : 6'd63);
--    assign x_high_offset = clip_inclusive ? (slice_x ? 6'd32 : 6'd0) : (slice_x ? 6'd63 : 6'd31);
--    assign y_low_offset  = clip_inclusive ? (slice_y ? 6'd0 : 6'd32) : (slice_y ? 6'd31 : 6'd63);
--    assign y_high_offset = clip_inclusive ? (slice_y ? 6'd32 : 6'd0) : (slice_y ? 6'd63 : 6'd31);
-+    assign x_low_offset  = inclusive ? (slice_x ? 6'd0 : 6'd32) : (slice_x ? 6'd31 : 6'd63);
-+    assign x_high_offset = inclusive ? (slice_x ? 6'd32 : 6'd0) : (slice_x ? 6'd63 : 6'd31);
-+    assign y_low_offset  = inclusive ? (slice_y ? 6'd0 : 6'd32) : (slice_y ? 6'd31 : 6'd63);
-+    assign y_high_offset = inclusive ? (slice_y ? 6'd32 : 6'd0) : (slice_y ? 6'd63 : 6'd31);
- 
-     // A box edge inside the rectangle lifts that bound of an exclusive range
--    assign rect_x_lo[8*k +: 8] = (~clip_inclusive & x_low_inside)  ? 8'd0   : local_low(rx0, x_low_offset);
--    assign rect_x_hi[8*k +: 8] = (~clip_inclusive & x_high_inside) ? 8'd127 : local_high(rx1, x_high_offset);
--    assign rect_y_lo[8*k +: 8] = (~clip_inclusive & y_low_inside)  ? 8'd0   : local_low(ry0, y_low_offset);
--    assign rect_y_hi[8*k +: 8] = (~clip_inclusive & y_high_inside) ? 8'd127 : local_high(ry1, y_high_offset);
--    assign rect_enable[k]      = clip_enable[k] & (~clip_inclusive | (x_overlap & y_overlap));
-+    assign rect_x_lo[8*k +: 8] = (~inclusive & x_low_inside)  ? 8'd0   : local_low(rx0, x_low_offset);
-+    assign rect_x_hi[8*k +: 8] = (~inclusive & x_high_inside) ? 8'd127 : local_high(rx1, x_high_offset);
-+    assign rect_y_lo[8*k +: 8] = (~inclusive & y_low_inside)  ? 8'd0   : local_low(ry0, y_low_offset);
-+    assign rect_y_hi[8*k +: 8] = (~inclusive & y_high_inside) ? 8'd127 : local_high(ry1, y_high_offset);
-+    assign rect_enable[k]      = clip_enable[k] & (~inclusive | (x_overlap & y_overlap));
+@@ -254,29 +277,54 @@ module bin_footprint #(
+     if (!rst_n) begin
+       range_valid <= 1'b0;
+     end else if (advance_range) begin
+-      range_valid <= clip_valid;
++      range_valid <= clip_valid & ~clip_first_pass;
+     end
    end
- 
-   always_ff @(posedge clk) begin
-@@ -260,23 +266,24 @@ module bin_footprint #(
  
    always_ff @(posedge clk) begin
      if (advance_range) begin
@@ -138,16 +143,40 @@ index d228568..c9d816a 100644
 +      range_test           <= clip_test;
 +      range_inclusive      <= clip_inclusive;
 +      range_rect_inclusive <= clip_rect_inclusive;
-+      range_rect_enable    <= rect_enable;
-+      range_rect_x_lo      <= rect_x_lo;
-+      range_rect_x_hi      <= rect_x_hi;
-+      range_rect_y_lo      <= rect_y_lo;
-+      range_rect_y_hi      <= rect_y_hi;
++      range_inclusive_test <= clip_test & (|(clip_enable & {clip_rect_inclusive, clip_inclusive}));
++      range_rect_enable[0] <= rect_enable[0];
++      range_rect_x_lo[7:0] <= rect_x_lo[7:0];
++      range_rect_x_hi[7:0] <= rect_x_hi[7:0];
++      range_rect_y_lo[7:0] <= rect_y_lo[7:0];
++      range_rect_y_hi[7:0] <= rect_y_hi[7:0];
++    end
++  end
++
++  // Rectangles 1 to 3 load only in the pass of their own mode. Rectangle 0
++  // loads in both, and the second pass, in its mode, is the one that stays.
++  for (genvar k = 1; k < 4; k++) begin : g_rect_load
++    logic rect_clk;
++
++    bin_clock_gate u_gate_rect (
++      .clk         (clk),
++      .enable      (~clip_mixed | (clip_rect_inclusive[k] == clip_inclusive)),
++      .test_enable (scan_en),
++      .gated_clk   (rect_clk)
++    );
++
++    always_ff @(posedge rect_clk) begin
++      if (advance_range) begin
++        range_rect_enable[k]      <= rect_enable[k];
++        range_rect_x_lo[8*k +: 8] <= rect_x_lo[8*k +: 8];
++        range_rect_x_hi[8*k +: 8] <= rect_x_hi[8*k +: 8];
++        range_rect_y_lo[8*k +: 8] <= rect_y_lo[8*k +: 8];
++        range_rect_y_hi[8*k +: 8] <= rect_y_hi[8*k +: 8];
++      end
      end
    end
  
 diff --git a/rtl/slice/bin_slice.sv b/rtl/slice/bin_slice.sv
-index 3f0a139..c3f7a5e 100644
+index 3f0a139..b446ce8 100644
 --- a/rtl/slice/bin_slice.sv
 +++ b/rtl/slice/bin_slice.sv
 @@ -56,28 +56,30 @@ module bin_slice #(
@@ -201,15 +230,16 @@ index 3f0a139..c3f7a5e 100644
    );
  
    // ==========================================================================
-@@ -98,6 +100,7 @@ module bin_slice #(
+@@ -98,6 +100,8 @@ module bin_slice #(
    logic [8:0]  range_row_base;
    logic        range_test;
    logic        range_inclusive;
-+  logic [3:0]  range_rect_inclusive;
++  logic [3:1]  range_rect_inclusive;
++  logic        range_inclusive_test;
    logic [3:0]  range_rect_enable;
    logic [31:0] range_rect_x_lo;
    logic [31:0] range_rect_x_hi;
-@@ -107,38 +110,40 @@ module bin_slice #(
+@@ -107,38 +111,42 @@ module bin_slice #(
    bin_footprint #(
      .TILES_PER_CYCLE (TILES_PER_CYCLE)
    ) u_footprint (
@@ -247,6 +277,7 @@ index 3f0a139..c3f7a5e 100644
 -    .range_rect_y_hi   (range_rect_y_hi)
 +    .clk                  (clk),
 +    .rst_n                (rst_n),
++    .scan_en              (scan_en),
 +    .cfg_width            (width),
 +    .cfg_height           (height),
 +    .cfg_slice            (slice),
@@ -274,6 +305,7 @@ index 3f0a139..c3f7a5e 100644
 +    .range_test           (range_test),
 +    .range_inclusive      (range_inclusive),
 +    .range_rect_inclusive (range_rect_inclusive),
++    .range_inclusive_test (range_inclusive_test),
 +    .range_rect_enable    (range_rect_enable),
 +    .range_rect_x_lo      (range_rect_x_lo),
 +    .range_rect_x_hi      (range_rect_x_hi),
@@ -282,7 +314,7 @@ index 3f0a139..c3f7a5e 100644
    );
  
    // ==========================================================================
-@@ -155,34 +160,35 @@ module bin_slice #(
+@@ -155,34 +163,36 @@ module bin_slice #(
    bin_tile_test #(
      .TILES_PER_CYCLE (TILES_PER_CYCLE)
    ) u_tile_test (
@@ -331,6 +363,7 @@ index 3f0a139..c3f7a5e 100644
 +    .range_test           (range_test),
 +    .range_inclusive      (range_inclusive),
 +    .range_rect_inclusive (range_rect_inclusive),
++    .range_inclusive_test (range_inclusive_test),
 +    .range_rect_enable    (range_rect_enable),
 +    .range_rect_x_lo      (range_rect_x_lo),
 +    .range_rect_x_hi      (range_rect_x_hi),
@@ -409,26 +442,40 @@ index eb5aa51..3fdce9a 100644
  
  endmodule
 diff --git a/rtl/slice/bin_tile_test.sv b/rtl/slice/bin_tile_test.sv
-index 9bc5a51..cf609a9 100644
+index 9bc5a51..ae457af 100644
 --- a/rtl/slice/bin_tile_test.sv
 +++ b/rtl/slice/bin_tile_test.sv
-@@ -21,6 +21,7 @@ module bin_tile_test #(
+@@ -21,6 +21,8 @@ module bin_tile_test #(
    input  logic [8:0]  range_row_base,
    input  logic        range_test,
    input  logic        range_inclusive,
-+  input  logic [3:0]  range_rect_inclusive,
++  input  logic [3:1]  range_rect_inclusive,
++  input  logic        range_inclusive_test,
    input  logic [3:0]  range_rect_enable,
    input  logic [31:0] range_rect_x_lo,
    input  logic [31:0] range_rect_x_hi,
-@@ -132,7 +133,10 @@ module bin_tile_test #(
+@@ -107,9 +109,12 @@ module bin_tile_test #(
+   // ==========================================================================
+ 
+   logic [3:0]   rect_in_y;
++  logic [3:0]   rect_inclusive;
+   logic [T-1:0] tile_kept;
+   logic [8:0]   tile_index [T];
+ 
++  assign rect_inclusive = {range_rect_inclusive, range_inclusive};
++
+   // Rows inside each rectangle
+   for (genvar k = 0; k < 4; k++) begin : g_rect_y
+     assign rect_in_y[k] = ($signed(group_y) >= $signed(range_rect_y_lo[8*k +: 8])) &
+@@ -132,7 +137,10 @@ module bin_tile_test #(
                        ($signed(column) <= $signed({range_rect_x_hi[8*k+7], range_rect_x_hi[8*k +: 8]}));
      end
  
 -    assign kept          = ~range_test | (range_inclusive ? (|hit) : ~(|hit));
-+    // Kept when inside some inclusive rectangle, if any applies, and inside
-+    // no exclusive one
-+    assign kept          = (~range_inclusive | (|(hit & range_rect_inclusive))) &
-+                           (~range_test | ~(|(hit & ~range_rect_inclusive)));
++    // Kept inside some inclusive rectangle, if any is enabled, and inside no
++    // exclusive one
++    assign kept          = (~range_inclusive_test | (|(hit & rect_inclusive))) &
++                           (~range_test | ~(|(hit & ~rect_inclusive)));
      assign tile_kept[j]  = in_range & kept;
      assign tile_index[j] = group_base + 9'(group_x) + 9'(j);
    end
