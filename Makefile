@@ -331,6 +331,15 @@ picture: $(TOP)/final.odb
 	DATABASE=$(TOP)/final.odb PICTURE=runs/binner_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/picture.tcl
 
+# Cells of each unit of both levels, from hierarchical synthesis
+.PHONY: unit-sizes
+unit-sizes:
+	$(call run,$(BUILD)/units/bin_slice.log,LEVEL=bin_slice OUT_DIR=$(BUILD)/units/bin_slice \
+	  RTL_FILES="$(SLICE_RTL)" $(YOSYS) -c flow/common/unit_sizes.tcl)
+	$(call run,$(BUILD)/units/binner.log,LEVEL=binner OUT_DIR=$(BUILD)/units/binner \
+	  RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/common/unit_sizes.tcl)
+	cat $(BUILD)/units/bin_slice/unit_cells.txt $(BUILD)/units/binner/unit_cells.txt
+
 # Global route of the placed top, for congestion; run 008 of the run table
 .PHONY: top-route-estimate
 top-route-estimate: $(TOP)/3_place.odb

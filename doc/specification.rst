@@ -18,8 +18,8 @@ ASAP7 for 943 ps (1.06 GHz) at the slow corner. The ports, formats, registers
 and ordering rules are in the Interface document. This document gives the
 implementation.
 
-The levels are listed in the table below. Cell counts are estimates until the
-first synthesis, whose counts are recorded in the run table.
+The levels are listed in the table below. Cell counts are those of the
+frozen design, routed (run 041); section 1.1 gives them by stage and by unit.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -33,16 +33,141 @@ first synthesis, whose counts are recorded in the run table.
      - IR drop share
    * - ``binner``
      - 1
-     - 16,000
+     - 37,735
      - 64x256, 2048x39
      - M2 to M7
      - 2.5%
    * - ``bin_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 21,000
+     - 25,440
      - four 256x64
      - M2 to M6
      - 0.5%
+
+1.1 Sizes
+---------
+
+The first plan estimated 21,000 cells a slice and 16,000 for the top's own
+logic. The measured counts of the frozen design are listed in the table below,
+by stage of the flow (run 041). They count standard cells other than fill,
+decap and tap cells, and leave out the SRAMs and, at the top, the slices.
+
+.. list-table:: Cell counts by stage
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14 16
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Clock tree
+     - Routed
+     - Flip-flops
+   * - ``bin_slice``
+     - 21,000
+     - 21,155
+     - 21,036
+     - 25,215
+     - 25,440
+     - 4,377
+   * - ``binner``
+     - 16,000
+     - 31,259
+     - 32,617
+     - 36,883
+     - 37,735
+     - 7,370
+
+The slice came out at its estimate, with ``TILES_PER_CYCLE`` at 4. The top came
+out at nearly twice its estimate, because the estimate sized the top by its
+datapath and not by its registers: the top holds 7,370 flip-flops, a quarter
+of its cells, and ASAP7 has no flip-flop with an enable, so every register
+that holds its value takes a select gate as well. No function was cut or
+added to move the count.
+
+From synthesis to placement the slice gains its 210 spare cells and loses
+329 others in repair, and the top gains 1,358 cells of slew and setup
+repair. The clock tree stage adds the tree and the repair after it: 277
+clock buffers, 3,664 hold buffers and 238 other cells in the slice, and 505,
+2,639 and 1,122 at the top. The routed stages add the
+repair of slew, load and hold on the extracted wires (225 cells in the slice
+and 852 at the top).
+
+The top's units are listed in the table below, from a synthesis that keeps
+each module apart (``make unit-sizes``). Its total (29,882) is below the flat
+netlist's, which also holds the buffers and tie cells that the flow inserts
+after mapping.
+
+.. list-table:: Top-level cells by unit
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - What makes it large
+   * - ``bin_prim_ids``
+     - 6,273
+     - 1,448
+     - The buffer of 32 primitive IDs of 32 bits with their indices and
+       batch closes, the packing register of four IDs, and the read selection
+       over the buffer
+   * - ``bin_tail_update``
+     - 5,254
+     - 1,104
+     - The tail-update pipeline with its forwarding compare, the block
+       counter, and the four-write queue to the AXI issue, which takes two
+       writes in one cycle
+   * - ``bin_drain_merge``
+     - 3,890
+     - 800
+     - One registered drain beat from each of the four slices, the
+       round-robin merge, the per-slice batch counters and the frame-end
+       queue of eight
+   * - ``bin_cdc``
+     - 3,101
+     - 717
+     - The clk side of the register crossing: the shadow configuration, the
+       error and event counters, and the read-data selection
+   * - ``bin_axi_write``
+     - 2,742
+     - 621
+     - The issue queue and output register of 128-bit writes with their
+       addresses, response counting, and the state of the two L2 sets
+   * - ``bin_state_table``
+     - 2,200
+     - 388
+     - The written flag and use count of each of the 64 slots, and the
+       staging of the state word
+   * - ``bin_broadcast``
+     - 1,879
+     - 745
+     - Two copies of the broadcast register (state word, box, index), one
+       for each trunk, the batch numbering and the slice credits
+   * - ``bin_apb_regs``
+     - 1,733
+     - 410
+     - The APB slave and the pclk master copy of the configuration
+   * - ``bin_return_pipe``
+     - 1,728
+     - 864
+     - Three register banks of the 288-bit return bus
+   * - ``bin_geom_in``
+     - 1,054
+     - 261
+     - The 128-bit geometry port register and the held first beat of a
+       state packet
+   * - Others
+     - 28
+     - 12
+     - Synchronizers, clock gates and the top module's own cells
+
+The slice's units, from the same run, are the mask update (8,468 cells),
+the input queue (3,404, of which 1,827 flip-flops), the footprint (3,426),
+the drain (3,306) and the tile test (1,979).
+
+1.2 Units
+---------
 
 The units are listed in the table below, in data-flow order.
 
@@ -556,6 +681,10 @@ wide as drawn in the script, and the centre column is 107.00 um. Each slice's
 origin steps from the last by the slice's width and its gap rounded down to
 the M5 track pitch, so no channel is wider than drawn.
 
+The outlines at RTL freeze are goals of the locked sign-off limits: a die
+area of at most 12,528 um2 for the slice and 96,370 um2 for the top. Every
+later change of the design keeps these outlines, the late ECO included.
+
 From RTL freeze the slice's outline and pins stand still. The floorplan
 places every pin from ``flow/bin_slice/pins.tcl``, which ``make slice-pins``
 writes from a placed slice, and the outline is the frozen 75.924 x 165 um,
@@ -731,3 +860,119 @@ table below.
        earliest and latest register, and the slices' registers arrived 31
        to 59 ps ahead of the top's (run 028, flat, SS); with the chains they
        arrive within 21 ps at SS and FF (run 031).
+
+12. Late ECO: one discard mode per rectangle
+============================================
+
+12.1 Function
+-------------
+
+The ECO gives each discard rectangle its own inclusive or exclusive mode,
+from state-word bits 255:251 (Interface, sections 3.3 and 4.3). It changes
+only the slice. The top already carries bits 255:251 unchanged to every
+slice pin, so its RTL stays as frozen. A state word with bit 255 at 0 bins
+exactly as in the frozen design.
+
+The frozen RTL, bench, model and scripts stay as they are, so that ``make``
+rebuilds the frozen databases. The changes are patches in ``eco/`` (RTL,
+model and bench), which ``make eco-sources`` applies to a copy of the
+sources under ``build/eco/src``. The ECO is a stage on the frozen routed
+database of each level, with its own sign-off configurations
+(``signoff/bin_slice_eco.toml`` and ``signoff/binner_eco.toml``).
+
+12.2 Why two passes
+-------------------
+
+In the frozen netlist all four rectangles read one mode register,
+``u_footprint.clip_inclusive``. Its fan-out holds 1,088 cells of the
+rectangle logic, and 124 of them, the selection of box edges by mode, are
+shared by the four rectangles. Giving each rectangle its own mode in place
+would copy the shared cells for three rectangles and rewire about 308 cells
+that read them, about 2.3% of the slice's 25,440 cells with the rest of the
+change, over the ECO's limit of 2%.
+
+The ECO therefore leaves the rectangle logic as it is, working in one mode
+at a time. A set whose enabled rectangles have both modes (a mixed set)
+takes two passes through it: the first in the mode opposite to rectangle
+0's, the second in rectangle 0's. The range registers of rectangles 1 to 3
+load only in the pass of their own mode, each rectangle behind a clock gate
+of its own. Rectangle 0 loads in both passes, and the second one stays. A
+primitive of a mixed set therefore takes the footprint stage two cycles,
+one bubble more than another primitive. Every other set takes one pass in
+the mode of its enabled rectangles, as before.
+
+12.3 RTL change by unit
+-----------------------
+
+The change is listed by unit in the table below. Flip-flop counts are
+exact; gate counts are estimates from the RTL until the ECO's netlist
+change is computed.
+
+.. list-table:: ECO change by unit
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Unit
+     - Change
+     - New flip-flops
+     - Gates (estimate)
+   * - ``bin_slice_in``
+     - The four modes are formed from bits 255 to 251 and 244 ahead of the
+       input register. Rectangle 0's mode takes the queue lane of bit 244,
+       and rectangles 1 to 3 take three new lanes in the input register and
+       in each of the five entries, on the existing gated clocks.
+     - 18
+     - 30
+   * - ``bin_footprint``
+     - Mixed-set detection, the pass flag, the pass mode in
+       ``clip_inclusive``, the stage advance and ``range_valid``; the modes
+       of rectangles 1 to 3 at the clip and range stages, the flag that an
+       inclusive rectangle is enabled, and three clock gates whose clocks
+       the 99 range flip-flops of rectangles 1 to 3 move to.
+     - 9
+     - 30, and 3 clock gates
+   * - ``bin_tile_test``
+     - The keep decision of each of the four tiles a cycle: inside an
+       enabled inclusive rectangle, if any, and inside no exclusive one.
+     - 0
+     - 40
+
+12.4 Layout
+-----------
+
+New cells are placed beside their loads and drivers, and no frozen cell
+moves. The queue's new lanes stand among the input queue's flip-flops in
+the south 40 um of the slice, and the footprint and tile-test gates among
+those units' cells between y = 5 and 53 um. The 210 spare cells stand in
+the tile-test area (y = 42 to 114 um) and serve gates that fall near them.
+
+New flip-flops are scan flip-flops. Each joins the chain of its nearest
+chained neighbour, and the eight chains stay within one flip-flop of each
+other in length (547 or 548 at freeze). Each new flip-flop takes its clock
+from the leaf net that clocks its nearest flip-flop of the same clock gate:
+the input register's and each entry's gated clock for the queue lanes, the
+register tree for the footprint. The three new clock gates take their clock
+from the leaf nets that clocked the range registers, and drive those
+registers directly. Their enables come from flip-flops, and in shift mode
+``scan_en`` opens them like every clock gate of the design.
+
+Only nets whose pins change are rerouted: the new nets, the nets of rewired
+pins, and the leaf clock nets that gain or lose a sink. The outline and every
+pin stay exactly as frozen. The newly read pins ``bcast_state[255:251]``
+have the 450 ps input budget of the other broadcast pins.
+
+At the top the RTL does not change. Its ECO reads the ECO slice's views, in
+which ``bcast_state[255:251]`` gain setup and hold arcs, and repairs only
+what those arcs call for, hold or drive on the wires to those pins, without
+a full reroute.
+
+12.5 Size
+---------
+
+An instance is a standard cell other than a fill, decap or tap cell (the
+slice has 25,440 at freeze), and the ECO's limit of 2% is 508 instances
+added, removed, resized, spare cells connected and cells rewired together.
+The estimate is 27 flip-flops, 3 clock gates, about 100 gates, the 99 range
+flip-flops whose clock pin moves, and about 50 buffers for the new nets' hold
+and load: about 280 instances, 1.1%. The ECO's own count is in its run
+record.
