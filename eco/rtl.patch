@@ -1,16 +1,8 @@
 diff --git a/rtl/slice/bin_footprint.sv b/rtl/slice/bin_footprint.sv
-index d228568..69c3122 100644
+index d228568..86a42b3 100644
 --- a/rtl/slice/bin_footprint.sv
 +++ b/rtl/slice/bin_footprint.sv
-@@ -7,6 +7,7 @@ module bin_footprint #(
- ) (
-   input  logic         clk,
-   input  logic         rst_n,
-+  input  logic         scan_en,
-   input  logic [7:0]   cfg_width,
-   input  logic [7:0]   cfg_height,
-   input  logic [1:0]   cfg_slice,
-@@ -16,7 +17,8 @@ module bin_footprint #(
+@@ -16,7 +16,8 @@ module bin_footprint #(
    input  logic [5:0]   word_index,
    input  logic [47:0]  word_box,
    input  logic         word_state_ok,
@@ -20,7 +12,7 @@ index d228568..69c3122 100644
    output logic         word_take,
    input  logic         range_take,
    output logic         range_valid,
-@@ -32,6 +34,8 @@ module bin_footprint #(
+@@ -32,6 +33,8 @@ module bin_footprint #(
    output logic [8:0]   range_row_base,
    output logic         range_test,
    output logic         range_inclusive,
@@ -29,7 +21,7 @@ index d228568..69c3122 100644
    output logic [3:0]   range_rect_enable,
    output logic [31:0]  range_rect_x_lo,
    output logic [31:0]  range_rect_x_hi,
-@@ -88,10 +92,15 @@ module bin_footprint #(
+@@ -88,10 +91,16 @@ module bin_footprint #(
    logic [191:0] clip_rects;
    logic [3:0]   clip_enable;
    logic         clip_inclusive;
@@ -42,6 +34,7 @@ index d228568..69c3122 100644
    logic         advance_range;
 +  logic         word_any_inclusive;
 +  logic         word_mixed;
++  logic [3:0]   rect_load;
  
    logic [11:0] box_x0;
    logic [11:0] box_y0;
@@ -102,7 +95,7 @@ index d228568..69c3122 100644
      end
    end
  
-@@ -254,29 +277,54 @@ module bin_footprint #(
+@@ -254,29 +277,42 @@ module bin_footprint #(
      if (!rst_n) begin
        range_valid <= 1'b0;
      end else if (advance_range) begin
@@ -111,6 +104,13 @@ index d228568..69c3122 100644
      end
    end
  
++  // Rectangles 1 to 3 load only in the pass of their own mode. Rectangle 0
++  // loads in both, and the second pass, in its mode, is the one that stays.
++  assign rect_load[0] = 1'b1;
++  for (genvar k = 1; k < 4; k++) begin : g_rect_load
++    assign rect_load[k] = ~clip_mixed | (clip_rect_inclusive[k] == clip_inclusive);
++  end
++
    always_ff @(posedge clk) begin
      if (advance_range) begin
 -      range_close       <= clip_close;
@@ -144,39 +144,20 @@ index d228568..69c3122 100644
 +      range_inclusive      <= clip_inclusive;
 +      range_rect_inclusive <= clip_rect_inclusive;
 +      range_inclusive_test <= clip_test & (|(clip_enable & {clip_rect_inclusive, clip_inclusive}));
-+      range_rect_enable[0] <= rect_enable[0];
-+      range_rect_x_lo[7:0] <= rect_x_lo[7:0];
-+      range_rect_x_hi[7:0] <= rect_x_hi[7:0];
-+      range_rect_y_lo[7:0] <= rect_y_lo[7:0];
-+      range_rect_y_hi[7:0] <= rect_y_hi[7:0];
-+    end
-+  end
-+
-+  // Rectangles 1 to 3 load only in the pass of their own mode. Rectangle 0
-+  // loads in both, and the second pass, in its mode, is the one that stays.
-+  for (genvar k = 1; k < 4; k++) begin : g_rect_load
-+    logic rect_clk;
-+
-+    bin_clock_gate u_gate_rect (
-+      .clk         (clk),
-+      .enable      (~clip_mixed | (clip_rect_inclusive[k] == clip_inclusive)),
-+      .test_enable (scan_en),
-+      .gated_clk   (rect_clk)
-+    );
-+
-+    always_ff @(posedge rect_clk) begin
-+      if (advance_range) begin
-+        range_rect_enable[k]      <= rect_enable[k];
-+        range_rect_x_lo[8*k +: 8] <= rect_x_lo[8*k +: 8];
-+        range_rect_x_hi[8*k +: 8] <= rect_x_hi[8*k +: 8];
-+        range_rect_y_lo[8*k +: 8] <= rect_y_lo[8*k +: 8];
-+        range_rect_y_hi[8*k +: 8] <= rect_y_hi[8*k +: 8];
++      for (int k = 0; k < 4; k++) begin
++        if (rect_load[k]) begin
++          range_rect_enable[k]      <= rect_enable[k];
++          range_rect_x_lo[8*k +: 8] <= rect_x_lo[8*k +: 8];
++          range_rect_x_hi[8*k +: 8] <= rect_x_hi[8*k +: 8];
++          range_rect_y_lo[8*k +: 8] <= rect_y_lo[8*k +: 8];
++          range_rect_y_hi[8*k +: 8] <= rect_y_hi[8*k +: 8];
++        end
 +      end
      end
    end
  
 diff --git a/rtl/slice/bin_slice.sv b/rtl/slice/bin_slice.sv
-index 3f0a139..b446ce8 100644
+index 3f0a139..3d0f84d 100644
 --- a/rtl/slice/bin_slice.sv
 +++ b/rtl/slice/bin_slice.sv
 @@ -56,28 +56,30 @@ module bin_slice #(
@@ -239,7 +220,7 @@ index 3f0a139..b446ce8 100644
    logic [3:0]  range_rect_enable;
    logic [31:0] range_rect_x_lo;
    logic [31:0] range_rect_x_hi;
-@@ -107,38 +111,42 @@ module bin_slice #(
+@@ -107,38 +111,41 @@ module bin_slice #(
    bin_footprint #(
      .TILES_PER_CYCLE (TILES_PER_CYCLE)
    ) u_footprint (
@@ -277,7 +258,6 @@ index 3f0a139..b446ce8 100644
 -    .range_rect_y_hi   (range_rect_y_hi)
 +    .clk                  (clk),
 +    .rst_n                (rst_n),
-+    .scan_en              (scan_en),
 +    .cfg_width            (width),
 +    .cfg_height           (height),
 +    .cfg_slice            (slice),
@@ -314,7 +294,7 @@ index 3f0a139..b446ce8 100644
    );
  
    // ==========================================================================
-@@ -155,34 +163,36 @@ module bin_slice #(
+@@ -155,34 +162,36 @@ module bin_slice #(
    bin_tile_test #(
      .TILES_PER_CYCLE (TILES_PER_CYCLE)
    ) u_tile_test (
