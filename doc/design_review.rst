@@ -174,3 +174,98 @@ The findings are listed in the table below.
      - Both modes defined. With no rectangle enabled the discard test passes
        every pixel in either mode.
      - ``test=large``: inclusive mode with no rectangle
+
+2. Late ECO
+===========
+
+The plan of the late ECO (Specification, section 12) was given, with the
+requirements, the specification and the RTL patch, to a reviewer who had no
+part in it, who worked concrete cases through it and measured some of them
+on the frozen layout. Findings E1 to E3 are serious, E4 to E7 minor. Each
+fix is in the specification or in ``eco/``. Where the last column names a
+run of the ECO's sign-off, that run has not been made yet.
+
+The findings are listed in the table below.
+
+.. list-table:: Findings of the ECO review
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO bench checked the patched RTL against the frozen model, which
+       ignores bits 255:251 that the frozen bench sets at random. Slot 0
+       with bits 255:251 at 11111 and bit 244 at 0 bins its rectangles as
+       inclusive in the RTL and as exclusive in the model; runs ``slots``,
+       ``large`` and ``random,seed=11`` failed.
+     - serious
+     - Model and bench patches in ``eco/``, and the ECO design files list
+       the patched copy first for included files, since the bench includes
+       the model by a relative path.
+     - The ECO bench at both levels
+   * - E2
+     - With a clock gate for each rectangle's range registers, their clock
+       arrives about 27 ps later at FF, and 29 scan inputs from flip-flops on
+       the register tree miss hold, the worst by 22.6 ps
+       (``u_tile_test.stride[1]`` to ``range_rect_x_hi[14]/SI``). The
+       slice's shift-mode timing does not see them, since no clock passes a
+       gate whose test enable is held at 1.
+     - serious
+     - No clock gate: the range registers of rectangles 1 to 3 load by an
+       enable of their own (Specification, section 12.2).
+     - The ECO slice's sign-off (FF hold) and flat timing
+   * - E3
+     - The ECO's sign-off configurations had no ``[frozen]`` table and no
+       goal of their own, so nothing checked that no frozen cell moves and
+       that pins and outline stay as frozen.
+     - serious
+     - A ``[frozen]`` table and the ECO's goals in both configurations, and
+       the project's own count of changed instances against 2%.
+     - The ECO's sign-off at both levels; the count in its run record
+   * - E4
+     - The size estimate left out the scan inputs of the chain successors,
+       the hold buffers of the new flip-flops and the frozen keep logic that
+       loses its loads, and counted 99 range flip-flops where the frozen
+       netlist has 93. The recount is about 316 to 340 instances.
+     - minor
+     - Section 12.5 recounted by kind.
+     - The count in the ECO's run record
+   * - E5
+     - The chains hold 542 or 543 flip-flops, not 547 or 548, and joining
+       each new flip-flop to its nearest chained neighbour would put up to 18
+       of them on chains 6 and 7, where lane 244's flip-flops are (552
+       against 542).
+     - minor
+     - Each chain takes three or four new flip-flops (section 12.4).
+     - Scan shift simulation and the scan targets on the ECO slice
+   * - E6
+     - Each rectangle's range flip-flops sit on 5 to 10 leaf nets, so the
+       leaf that a new clock gate would take its clock from was not named.
+     - minor
+     - No clock gate (E2).
+     - None needed
+   * - E7
+     - A mixed set takes the footprint stage two cycles. The mesh workload
+       with every state word mixed ran at 530.2 million primitives a second,
+       against a goal of at least 530, while non-mixed sets run at 890.3.
+     - minor
+     - Stated in section 12.2; the ECO bench adds a mixed-set workload run
+       whose rate is recorded.
+     - The ECO bench's mixed workload run
+
+The review found the rest of the plan to hold. The RTL patch binned as the
+rule says in every corner case worked through cycle by cycle: a mixed set
+with rectangle 0 disabled, disabled rectangles whose mode bit differs, empty
+rectangles of either mode and all inclusive rectangles empty, an unwritten
+slot, bit 255 at 0 with any bits 254:251, a first pass waiting for the
+previous tile walk, back-to-back mixed primitives, a reset during a first
+pass, and one credit per word. The newly read pins are reached at most
+322 ps after the broadcast register's clock in all four placements (slice
+0, bit 253), against the 450 ps budget, and the slice's input paths have
+at least 311 ps of setup slack at SS. The extra gate on the clip stage's
+advance leaves 215 ps of setup slack to the queue entries' clock-gate
+enables and 99 ps to the queue control at SS.

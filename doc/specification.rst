@@ -895,11 +895,17 @@ The ECO therefore leaves the rectangle logic as it is, working in one mode
 at a time. A set whose enabled rectangles have both modes (a mixed set)
 takes two passes through it: the first in the mode opposite to rectangle
 0's, the second in rectangle 0's. The range registers of rectangles 1 to 3
-load only in the pass of their own mode, each rectangle behind a clock gate
-of its own. Rectangle 0 loads in both passes, and the second one stays. A
-primitive of a mixed set therefore takes the footprint stage two cycles,
-one bubble more than another primitive. Every other set takes one pass in
-the mode of its enabled rectangles, as before.
+load only in the pass of their own mode, by an enable of their own.
+Rectangle 0 loads in both passes, and the second one stays. A primitive of
+a mixed set therefore takes the footprint stage two cycles, one bubble more
+than another primitive, which is the rate of one primitive every two cycles
+of the throughput goal with no margin. Every other set takes one pass in the
+mode of its enabled rectangles, as before.
+
+A clock gate for each of the three rectangles' range registers would have
+served as well in the RTL, but it delays their clock by about 27 ps at FF,
+and 29 of their scan inputs, which come from flip-flops on the register
+tree, then miss hold by up to 22.6 ps (Design review, finding E2).
 
 12.3 RTL change by unit
 -----------------------
@@ -927,10 +933,11 @@ change is computed.
      - Mixed-set detection, the pass flag, the pass mode in
        ``clip_inclusive``, the stage advance and ``range_valid``; the modes
        of rectangles 1 to 3 at the clip and range stages, the flag that an
-       inclusive rectangle is enabled, and three clock gates whose clocks
-       the 99 range flip-flops of rectangles 1 to 3 move to.
+       inclusive rectangle is enabled, and the load enables of the 93 range
+       flip-flops of rectangles 1 to 3 (bit 7 of each low bound is constant
+       and has none).
      - 9
-     - 30, and 3 clock gates
+     - 30, and 90 to 130 rewired
    * - ``bin_tile_test``
      - The keep decision of each of the four tiles a cycle: inside an
        enabled inclusive rectangle, if any, and inside no exclusive one.
@@ -946,20 +953,23 @@ the south 40 um of the slice, and the footprint and tile-test gates among
 those units' cells between y = 5 and 53 um. The 210 spare cells stand in
 the tile-test area (y = 42 to 114 um) and serve gates that fall near them.
 
-New flip-flops are scan flip-flops. Each joins the chain of its nearest
-chained neighbour, and the eight chains stay within one flip-flop of each
-other in length (547 or 548 at freeze). Each new flip-flop takes its clock
-from the leaf net that clocks its nearest flip-flop of the same clock gate:
-the input register's and each entry's gated clock for the queue lanes, the
-register tree for the footprint. The three new clock gates take their clock
-from the leaf nets that clocked the range registers, and drive those
-registers directly. Their enables come from flip-flops, and in shift mode
-``scan_en`` opens them like every clock gate of the design.
+New flip-flops are scan flip-flops. The eight chains hold 542 or 543
+flip-flops at freeze (the 35 spare flip-flops are on none). Each chain takes
+three or four of the 27 new flip-flops, each inserted after the chain's
+flip-flop nearest to it, so that the chains stay within one of each other.
+Each new flip-flop takes its clock from the leaf net that clocks its nearest
+flip-flop of the same clock domain: the input register's and each entry's
+gated clock for the queue lanes, the register tree for the footprint. No
+clock gate is added and no frozen flip-flop changes its clock.
 
 Only nets whose pins change are rerouted: the new nets, the nets of rewired
-pins, and the leaf clock nets that gain or lose a sink. The outline and every
-pin stay exactly as frozen. The newly read pins ``bcast_state[255:251]``
-have the 450 ps input budget of the other broadcast pins.
+pins, and the leaf clock nets that gain a sink. The outline and every pin
+stay exactly as frozen. The newly read pins ``bcast_state[255:251]`` have
+the 450 ps input budget of the other broadcast pins. At the top they are
+reached at most 322 ps after the broadcast register's clock in all four
+placements, and the slice's input paths have at least 311 ps of setup slack
+at SS, so the mode selection ahead of the input register fits (Design
+review, section 2).
 
 At the top the RTL does not change. Its ECO reads the ECO slice's views, in
 which ``bcast_state[255:251]`` gain setup and hold arcs, and repairs only
@@ -972,7 +982,35 @@ a full reroute.
 An instance is a standard cell other than a fill, decap or tap cell (the
 slice has 25,440 at freeze), and the ECO's limit of 2% is 508 instances
 added, removed, resized, spare cells connected and cells rewired together.
-The estimate is 27 flip-flops, 3 clock gates, about 100 gates, the 99 range
-flip-flops whose clock pin moves, and about 50 buffers for the new nets' hold
-and load: about 280 instances, 1.1%. The ECO's own count is in its run
-record.
+The estimate, by kind, is listed in the table below.
+
+.. list-table:: ECO size estimate
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Kind
+     - Instances
+     - Counted as
+   * - New flip-flops
+     - 27
+     - added
+   * - New gates (queue, footprint, tile test)
+     - about 100
+     - added
+   * - Load selection of the 93 range flip-flops of rectangles 1 to 3
+     - 90 to 130
+     - rewired
+   * - Scan inputs of the chain successors of the new flip-flops
+     - 27
+     - rewired
+   * - Hold buffers of the new flip-flops' inputs
+     - about 27
+     - added
+   * - Frozen keep logic of the tile test left without loads
+     - about 10
+     - removed
+   * - Total
+     - 280 to 320 (1.1 to 1.3%)
+     -
+
+The ECO's own count is in its run record.
