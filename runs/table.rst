@@ -883,6 +883,32 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 042
+     - 2026-12-27
+     - 680d292
+     - 211ecd1
+     - bin_slice
+     - run 041's slice, sign-off with the outline goal: PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 042
+     - 2026-12-27
+     - 680d292
+     - 211ecd1
+     - binner
+     - run 041's top, sign-off with the outline goal: PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -944,3 +970,5 @@ of cells.
      - 040_sram_model_faults.rst
    * - 041
      - 041_clean_signoff_new_machine.rst
+   * - 042
+     - 042_outline_goals.rst
