@@ -10,9 +10,7 @@
     "build/eco/src/rtl/slice/bin_drain.sv",
     "build/eco/src/rtl/slice/bin_slice.sv"
   ],
-  "inc": [
-    "build/eco/src"
-  ],
+  "inc": [],
   "clocks": [
     {
       "port": "clk",
@@ -44,9 +42,7 @@
       "build/eco/src/rtl/top/binner.sv",
       "build/eco/src/tb/binner_tb.sv"
     ],
-    "inc": [
-      "build/eco/src"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -55,7 +51,7 @@
       "+test=workload",
       "+test=scattered",
       "+test=large",
-      "+test=slots",
+      "+test=slots,rect_modes",
       "+test=batches",
       "+test=frames",
       "+test=backpressure",

@@ -24,9 +24,7 @@
     "build/eco/src/rtl/top/bin_return_pipe.sv",
     "build/eco/src/rtl/top/binner.sv"
   ],
-  "inc": [
-    "build/eco/src"
-  ],
+  "inc": [],
   "clocks": [
     {
       "port": "clk",
@@ -56,9 +54,7 @@
     "files": [
       "build/eco/src/tb/binner_tb.sv"
     ],
-    "inc": [
-      "build/eco/src"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -66,7 +62,7 @@
       "+test=workload",
       "+test=scattered",
       "+test=large",
-      "+test=slots",
+      "+test=slots,rect_modes",
       "+test=batches",
       "+test=frames",
       "+test=backpressure",
