@@ -387,8 +387,8 @@ lists the outcome by the kinds of rectangle enabled.
    * - Both kinds
      - ``P`` overlaps an inclusive one and lies wholly inside no exclusive one
 
-The frozen revision reads no bit above 244. Its rule is the one above with
-every rectangle in the mode of bit 244:
+The frozen revision's discard test reads no bit above 244. Its rule is the
+one above with every rectangle in the mode of bit 244:
 
 - Exclusive mode (bit 244 is 0): pixels inside an enabled rectangle are
   discarded. ``T`` is dropped when ``P`` lies wholly inside one enabled
@@ -397,8 +397,13 @@ every rectangle in the mode of bit 244:
   survive. ``T`` is dropped when ``P`` overlaps no enabled rectangle; otherwise
   it is kept.
 
-A state word that sets bit 255 therefore bins differently in the two
-revisions, and one that leaves it at 0 bins the same.
+A state word that leaves bit 255 at 0 bins the same in both revisions. One
+that sets it bins differently wherever bits 254:251 give an enabled
+rectangle a mode other than bit 244's.
+
+Note that an enabled inclusive rectangle wholly outside the screen or the
+scissor still counts as enabled, so it drops every candidate tile whose part
+no other inclusive rectangle overlaps.
 
 4.4 Batches
 -----------

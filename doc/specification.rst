@@ -445,6 +445,10 @@ enabled rectangle's range in both. Kept tiles go to a queue for each bank, and
 a full queue stops the walk. A primitive whose range is empty takes one cycle.
 A close flag follows the primitive's last tile.
 
+Sections 4.2 and 4.3 describe the frozen revision, in which every rectangle
+takes the set's mode. Section 12 gives the ECO revision's changes for one
+mode per rectangle.
+
 4.4 Mask update
 ---------------
 

@@ -50,6 +50,14 @@ step lock_design_bench signoff_step signoff/binner.toml --only lock,design,bench
 step slice_lock        signoff_step signoff/bin_slice.toml --only lock,design,faults --out build/ci/bin_slice_function
 
 # ============================================================================
+# Late ECO: the patched sources, their bench and mutants at both levels
+# ============================================================================
+
+step eco_sources       make eco-sources
+step eco_function      signoff_step signoff/binner_eco.toml --only lock,design,bench,mutants --out build/ci/binner_eco_function
+step eco_slice         signoff_step signoff/bin_slice_eco.toml --only lock,design,bench,mutants --out build/ci/bin_slice_eco_function
+
+# ============================================================================
 # Slice through global placement, and the floorplan and scan targets
 # ============================================================================
 
