@@ -812,6 +812,40 @@ Run 041 built both levels with ``make signoff`` from a clean checkout on a
 replaced build machine; both levels passed the sign-off command and every
 own check, with every figure as in runs 039 and 040. No RTL changed.
 
+The frozen design is the one that commit 3210a72 builds: the RTL of
+commit 211ecd1 with the scripts, constraints and settings of 3210a72. Later
+commits leave every input of its stages as it is, which
+``tests/frozen/frozen_inputs.sh`` checks in the landing checks against the
+SHA-256 of each stamp input (20 stages, 51 files); the late ECO only adds
+files beside them. The ECO starts from the routed and final databases that
+``make`` builds from these inputs, whose SHA-256 are listed in the table
+below (run 041, by ``sha256sum`` in the build folder; the GDS and SPEF carry
+dates and are left out).
+
+.. list-table:: Frozen databases
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Database
+     - SHA-256
+   * - ``bin_slice/5_route.odb``
+     - ``8edbaf08d0bdecab2bce1c029110de630f562bb6af5201ed86d742340f3b32e6``
+   * - ``bin_slice/5_3_eco.odb``, ``5_4_swap.odb``, ``final.odb``
+     - ``80dfbb66ff1473b5ea8d78911bd5a9054a0539f498e2d316be27c453bf5fefc4``
+   * - ``bin_slice/final.v``
+     - ``efcb1a964a3fbd9f51e203aa2042c2372e98f61121a162061b6f417b7bdef5be``
+   * - ``binner/5_route.odb``
+     - ``59c9631be767fe6c605274cf07401b2990d5a959524e8a0ac70c822fde3643e1``
+   * - ``binner/5_3_eco.odb``
+     - ``b6e13f4176f133f90bff31e8f5fd7161b135a456dc40bb9d437256552e17d1f3``
+   * - ``binner/5_4_swap.odb``, ``final.odb``
+     - ``f9a9178e82548bda94e71e5d8fa2d91266de4d97efbf01ca8d8005cafa31cd6c``
+   * - ``binner/final.v``
+     - ``93b2bbaa4b4e9049a242cd50ebeb9c8237714d322b75d86a0fea80ff13ce6c5c``
+
+The slice's routed ECO and swap stages leave its database unchanged, so
+those three stages share one hash. Run 041's record lists every stage's.
+
 11. Changes from the plan
 =========================
 
