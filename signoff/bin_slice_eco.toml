@@ -11,6 +11,20 @@ odb   = "build/eco/bin_slice/final.odb"
 gds   = "build/eco/bin_slice/final.gds"
 
 # ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO starts from the frozen routed slice. Its pins, pin order and
+# outline stay exactly as they are, and no frozen cell moves; new cells take
+# the place of fill and decap cells, which the ECO takes away around them and
+# puts back after routing.
+[frozen]
+start  = "build/bin_slice/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap cells make room for the ECO's cells and are placed again after routing"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

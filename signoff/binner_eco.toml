@@ -11,6 +11,19 @@ odb   = "build/eco/binner/final.odb"
 gds   = "build/eco/binner/final.gds"
 
 # ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The top's ECO starts from the frozen routed top and changes only what the
+# ECO slice's views call for. Its pins, pin order and outline stay exactly as
+# they are, and no frozen cell moves.
+[frozen]
+start  = "build/binner/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap cells make room for any cell the ECO adds and are placed again after routing"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
