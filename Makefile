@@ -295,6 +295,43 @@ $(ECO_SRC)/patched: $(ECO)/stamps/sources
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
 
+# ----------------------------------------------------------------------------
+# ECO slice views and the top with them
+# ----------------------------------------------------------------------------
+
+# The frozen levels are named by absolute path, so that make never rebuilds
+# them by their own rules here.
+ECO_SLICE       := $(ECO)/bin_slice
+ECO_TOP         := $(ECO)/binner
+ECO_SLICE_VIEWS := $(ECO_SLICE)/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE)/bin_slice_$(corner).lib)
+ECO_SLICE_VENV  := LEVEL=bin_slice BUILD_DIR=$(ECO_SLICE) STAGE=final VIEW_DIR=$(ECO_SLICE)
+ECO_TOP_START   := $(abspath $(TOP))
+ECO_TOP_ENV     := LEVEL=binner BUILD_DIR=$(ECO_TOP) BLOCK_VIEWS=$(ECO_SLICE) START_DIR=$(ECO_TOP_START)
+
+$(ECO_SLICE)/stamps/abstract: FORCE $(COMMON_TCL) flow/common/abstract.tcl flow/sdc/bin_slice.sdc
+	$(stamp)
+
+$(ECO_SLICE)/bin_slice_%.lib: $(ECO_SLICE)/final.odb $(ECO_SLICE)/stamps/abstract
+	$(call run,$(ECO_SLICE)/logs/view_$*.log,$(ECO_SLICE_VENV) VIEW=lib CORNER=$* $(OPENROAD) flow/common/abstract.tcl)
+
+$(ECO_SLICE)/bin_slice.lef: $(ECO_SLICE)/final.odb $(ECO_SLICE)/stamps/abstract
+	$(call run,$(ECO_SLICE)/logs/view_lef.log,$(ECO_SLICE_VENV) VIEW=lef CORNER=slow $(OPENROAD) flow/common/abstract.tcl)
+
+$(ECO_TOP)/stamps/eco: FORCE $(BUILT_TCL) flow/binner/setup.tcl flow/binner/clock.tcl flow/eco/binner.tcl \
+                       flow/sdc/binner.sdc $(ECO_TOP_START)/final.odb $(ECO_TOP_START)/final.spef
+	$(stamp)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/stamps/eco $(ECO_SLICE_VIEWS)
+	@mkdir -p $(ECO_TOP)/logs
+	$(call run,$(ECO_TOP)/logs/eco.log,$(ECO_TOP_ENV) $(OPENROAD) flow/eco/binner.tcl)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds
+	$(call run,$(ECO_TOP)/logs/eco_stream.log,LEVEL=binner $(STREAM) -rd def_file=$(ECO_TOP)/final.def -rd out=$@ -r flow/common/stream.py)
+
+.PHONY: eco-slice-views eco-top
+eco-slice-views: $(ECO_SLICE_VIEWS)
+eco-top:         $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
