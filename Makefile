@@ -296,12 +296,49 @@ $(ECO_SRC)/patched: $(ECO)/stamps/sources
 eco-sources: $(ECO_SRC)/patched
 
 # ----------------------------------------------------------------------------
+# ECO slice netlist and its change list
+# ----------------------------------------------------------------------------
+
+# The patched slice, synthesized by the frozen flow's own script; sign-off's
+# equivalence check reads it as files.synth of signoff/bin_slice_eco.toml.
+ECO_SLICE     := $(ECO)/bin_slice
+ECO_SLICE_RTL := $(call json_files,designs/bin_slice_eco.json)
+
+# The patched files come with the copy; the stamp reads their content.
+$(ECO_SLICE_RTL): $(ECO_SRC)/patched ;
+
+$(ECO_SLICE)/stamps/synth: FORCE designs/bin_slice_eco.json $(ECO_SLICE_RTL) flow/common/synth.tcl \
+                           flow/common/platform.tcl flow/bin_slice/setup.tcl
+	$(stamp)
+
+$(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/synth
+	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
+	$(call run,$(ECO_SLICE)/logs/1_synth.log,LEVEL=bin_slice BUILD_DIR=$(ECO_SLICE) OUT_DIR=$(ECO_SLICE)/reports \
+	  NETLIST=$@ RTL_FILES="$(ECO_SLICE_RTL)" $(YOSYS) -c flow/common/synth.tcl)
+
+# The change list of the routed slice, proved on the patched netlist, and
+# its size against 2% of the frozen slice's instances
+FROZEN_SLICE ?= $(abspath $(SLICE))/final.v
+
+.PHONY: eco-slice-synth eco-slice-patch eco-count eco-self-test
+eco-slice-synth: $(ECO_SLICE)/1_synth.v
+
+eco-slice-patch: $(ECO_SLICE)/1_synth.v
+	TMPDIR=/tmp python3 flow/eco/netlist_patch.py --frozen $(FROZEN_SLICE) --new $(ECO_SLICE)/1_synth.v \
+	  --out $(ECO_SLICE)/patch.tcl
+
+eco-count:
+	python3 tests/eco/count_changes.py $(FROZEN_SLICE) $(ECO_SLICE)/patched.v
+
+eco-self-test: $(ECO_SLICE)/1_synth.v
+	FROZEN=$(FROZEN_SLICE) NEW=$(ECO_SLICE)/1_synth.v bash tests/eco/self_test.sh $(ECO)/self_test
+
+# ----------------------------------------------------------------------------
 # ECO slice views and the top with them
 # ----------------------------------------------------------------------------
 
 # The frozen levels are named by absolute path, so that make never rebuilds
 # them by their own rules here.
-ECO_SLICE       := $(ECO)/bin_slice
 ECO_TOP         := $(ECO)/binner
 ECO_SLICE_VIEWS := $(ECO_SLICE)/bin_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE)/bin_slice_$(corner).lib)
 ECO_SLICE_VENV  := LEVEL=bin_slice BUILD_DIR=$(ECO_SLICE) STAGE=final VIEW_DIR=$(ECO_SLICE)
