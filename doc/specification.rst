@@ -925,62 +925,59 @@ In the frozen netlist all four rectangles read one mode register,
 ``u_footprint.clip_inclusive``. Its fan-out holds 1,088 cells of the
 rectangle logic, and 124 of them, the selection of box edges by mode, are
 shared by the four rectangles. Giving each rectangle its own mode in place
-would copy the shared cells for three rectangles and rewire about 308 cells
-that read them, about 2.3% of the slice's 25,440 cells with the rest of the
-change, over the ECO's limit of 2%.
+changes 1,012 instances, 3.98% of the slice (run 044).
 
 The ECO therefore leaves the rectangle logic as it is, working in one mode
 at a time. A set whose enabled rectangles have both modes (a mixed set)
 takes two passes through it: the first in the mode opposite to rectangle
-0's, the second in rectangle 0's. The range registers of rectangles 1 to 3
-load only in the pass of their own mode, by an enable of their own.
-Rectangle 0 loads in both passes, and the second one stays. A primitive of
-a mixed set therefore takes the footprint stage two cycles, one bubble more
-than another primitive, which is the rate of one primitive every two cycles
-of the throughput goal with no margin. Every other set takes one pass in the
-mode of its enabled rectangles, as before.
+0's, the second in rectangle 0's. The input queue keeps the word at its head
+for the second pass, and takes it, returning its credit, only then. The
+range registers of rectangles 1 to 3 load only in the pass of their own
+mode, by an enable of their own. Rectangle 0 loads in both passes, and the
+second one stays. A primitive of a mixed set therefore takes the footprint
+stage two cycles, one bubble more than another primitive, which is the rate
+of one primitive every two cycles of the throughput goal with no margin.
+Every other set takes one pass in the mode of its enabled rectangles, as
+before.
 
-A clock gate for each of the three rectangles' range registers would have
-served as well in the RTL, but it delays their clock by about 27 ps at FF,
-and 29 of their scan inputs, which come from flip-flops on the register
-tree, then miss hold by up to 22.6 ps (Design review, finding E2).
+A clock gate for each of the three rectangles' range registers serves as
+well in the RTL, but it delays their clock by about 27 ps at FF, and 29 of
+their scan inputs, which come from flip-flops on the register tree, then
+miss hold by up to 22.6 ps (Design review, finding E2). With a two-cycle
+tile test besides, it changed more of the netlist than the enables do
+(run 044).
 
 12.3 RTL change by unit
 -----------------------
 
-The change is listed by unit in the table below. Flip-flop counts are
-exact; gate counts are estimates from the RTL until the ECO's netlist
-change is computed.
+The change is listed by unit in the table below, with the new flip-flops
+exactly and the netlist change as run 044 found it.
 
 .. list-table:: ECO change by unit
    :header-rows: 1
-   :widths: 18 52 15 15
+   :widths: 18 62 20
 
    * - Unit
      - Change
      - New flip-flops
-     - Gates (estimate)
    * - ``bin_slice_in``
      - The four modes are formed from bits 255 to 251 and 244 ahead of the
        input register. Rectangle 0's mode takes the queue lane of bit 244,
        and rectangles 1 to 3 take three new lanes in the input register and
        in each of the five entries, on the existing gated clocks.
      - 18
-     - 30
    * - ``bin_footprint``
      - Mixed-set detection, the pass flag, the pass mode in
-       ``clip_inclusive``, the stage advance and ``range_valid``; the modes
-       of rectangles 1 to 3 at the clip and range stages, the flag that an
-       inclusive rectangle is enabled, and the load enables of the 93 range
-       flip-flops of rectangles 1 to 3 (bit 7 of each low bound is constant
-       and has none).
+       ``clip_inclusive``, ``word_take`` held for a first pass, and
+       ``range_valid``; the modes of rectangles 1 to 3 at the clip and range
+       stages, the flag that an inclusive rectangle is enabled, and the load
+       enables of the 93 range flip-flops of rectangles 1 to 3 (bit 7 of
+       each low bound is constant and has none).
      - 9
-     - 30, and 90 to 130 rewired
    * - ``bin_tile_test``
      - The keep decision of each of the four tiles a cycle: inside an
        enabled inclusive rectangle, if any, and inside no exclusive one.
      - 0
-     - 40
 
 12.4 Layout
 -----------
@@ -1017,38 +1014,15 @@ a full reroute.
 12.5 Size
 ---------
 
-An instance is a standard cell other than a fill, decap or tap cell (the
-slice has 25,440 at freeze), and the ECO's limit of 2% is 508 instances
+An instance is a standard cell or macro other than a fill, decap or tap cell
+(the slice has 25,444 at freeze), and the ECO's limit of 2% is 508 instances
 added, removed, resized, spare cells connected and cells rewired together.
-The estimate, by kind, is listed in the table below.
-
-.. list-table:: ECO size estimate
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Kind
-     - Instances
-     - Counted as
-   * - New flip-flops
-     - 27
-     - added
-   * - New gates (queue, footprint, tile test)
-     - about 100
-     - added
-   * - Load selection of the 93 range flip-flops of rectangles 1 to 3
-     - 90 to 130
-     - rewired
-   * - Scan inputs of the chain successors of the new flip-flops
-     - 27
-     - rewired
-   * - Hold buffers of the new flip-flops' inputs
-     - about 27
-     - added
-   * - Frozen keep logic of the tile test left without loads
-     - about 10
-     - removed
-   * - Total
-     - 280 to 320 (1.1 to 1.3%)
-     -
-
-The ECO's own count is in its run record.
+The change that ``flow/eco/netlist_patch.py`` finds and proves for this RTL
+adds 262, removes 22 and rewires 302 instances: 586, 2.30% (run 044), before
+the layout stage adds its hold buffers and scan connections. The target is
+missed. Three RTL forms were tried (in place, two passes with
+enables, two passes with clock gates and a two-cycle tile test), and the
+best stays listed as open with its cause: the keep logic of the tile test,
+for which the frozen netlist has no net of one rectangle's hit, and the load
+selection of the 93 range flip-flops, which synthesis merged with the lift
+of each bound.

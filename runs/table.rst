@@ -972,3 +972,5 @@ of cells.
      - 041_clean_signoff_new_machine.rst
    * - 042
      - 042_outline_goals.rst
+   * - 044
+     - 044_eco_netlist_change.rst

@@ -1,0 +1,144 @@
+.. ============================================================================
+.. 044_eco_netlist_change.rst  Run 044: the ECO's change to the slice netlist
+.. ============================================================================
+
+==================================================
+Run 044: the ECO's change to the frozen slice
+==================================================
+
+Cause
+=====
+
+The late ECO may add or change fewer than 2% of the slice's instances: at
+most 508 of the frozen slice's 25,444 standard-cell and macro instances,
+fill, decap and tap cells left out (``tests/eco/count_changes.py``). No tool
+computes a functional patch, so ``flow/eco/netlist_patch.py`` finds the
+change that turns the frozen routed netlist into one equal to the patched
+RTL's synthesis (``make eco-slice-synth``), and writes it as a change list
+for the layout stage.
+
+The script cuts both netlists at registers, clock gates, macros and ports,
+registers matched by name, and simulates both with 8,192 random patterns.
+Changed sinks are mended, in this order: by giving one frozen net a new
+driver where the whole frozen netlist, simulated again, then mends sinks and
+breaks none; by reconnecting the pins of one signal in a sink's own cone;
+and last by building the new cone from frozen nets of equal function. Frozen
+cells left without loads are removed, or turned into new cells of the same
+function. The patched netlist is then proved equal to the new one with
+yosys-abc's ``iprove`` on a miter cut at the registers; a counterexample goes
+back into the patterns and the script tries again, and only an
+``UNSATISFIABLE`` result passes.
+
+Attempts
+========
+
+Each RTL below passes the ECO's bench at both levels. The figures are the
+counter's on the proved patched netlist, on run 041's frozen slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 8 8 8 8
+
+   * - RTL
+     - Script
+     - Added
+     - Removed
+     - Rewired
+     - Total
+     - Share
+   * - 1: a mode register for each rectangle, in place
+     - cones built from equal nets
+     - 535
+     - 87
+     - 390
+     - 1,012
+     - 3.98%
+   * - 2: two passes, the clip stage held for the second
+     - and one pin of a cone mended
+     - 891
+     - 786
+     - 772
+     - 2,449
+     - 9.63%
+   * - 2: two passes, the word held at the queue's head
+     - the same
+     - 462
+     - 199
+     - 150
+     - 811
+     - 3.19%
+   * - 2: the same
+     - and nets given a new driver, dead cells turned
+     - 304
+     - 24
+     - 296
+     - 624
+     - 2.45%
+   * - 3: two passes, clock gates on the range registers of rectangles 1
+       to 3, two cycles a tile group for mixed sets
+     - the same
+     - 278
+     - 29
+     - 339
+     - 646
+     - 2.54%
+   * - 3, with the tile test's enables and mode kept as nets
+     - and their loads split
+     - 349
+     - 72
+     - 233
+     - 654
+     - 2.57%
+   * - 2, with one pass flag: the ECO's RTL
+     - as committed (nets re-driven, dead cells turned)
+     - 262
+     - 22
+     - 302
+     - 586
+     - 2.30%
+
+Every proof was ``UNSATISFIABLE`` (equal), in 47 to 57 s each, after up to
+five counterexamples. The last row is ``make eco-slice-patch`` and ``make
+eco-count`` on the committed script and RTL (580 s to the proof); its 262
+added instances are 27 flip-flops and 235 gates, 55 of them inverters. One run of the load split made a combinational loop,
+which yosys refused in the miter, so that split is off by default
+(``--named-loads``).
+
+Where the count goes
+====================
+
+In the frozen netlist all four rectangles of the footprint read one mode
+register, whose fan-out holds 1,088 cells, 124 of them shared by all four.
+Attempt 1 copies those for three rectangles and rewires their readers.
+
+Attempts 2 and 3 leave that logic as it is and run it twice for a set with
+both modes. Their cost is in three places:
+
+- the range registers of rectangles 1 to 3 (93 flip-flops), whose load
+  selection synthesis merged with the lift of each bound into complex gates,
+  so that no single signal gives them their own enable (about 90 to 190
+  cells rewired); moving them behind clock gates (attempt 3) rewires 93 clock
+  pins instead, and adds three gates;
+- the tile test's keep decision, for which the frozen netlist has no net of
+  a single rectangle's hit: its new rule rebuilds about 250 cells, and the
+  two-cycle form of attempt 3 did not reuse the frozen hit logic either;
+- a fixed part of about 130: 27 to 32 new flip-flops, the queue's three new
+  lanes with their read selection, and the pass control.
+
+Result
+======
+
+No attempt comes below 2%. The best, attempt 2 with one pass flag at 2.30%
+(586 instances, 78 over the limit), stays in ``signoff/pending`` with this
+cause, and is the ECO's RTL patch in ``eco/`` (its first version carried an
+equal second pass flag, which synthesis merged). The changes left for the
+last step, building cones, are those of 61 range flip-flops, the four
+slot-valid registers of the tile test, which take the keep decision, and
+``clip_inclusive``.
+
+Not run
+=======
+
+No layout was built from these change lists, so their hold buffers, scan
+stitching and clock connections, which the layout stage adds and which
+count too, are not in these figures.
