@@ -845,6 +845,9 @@ dates and are left out).
 
 The slice's routed ECO and swap stages leave its database unchanged, so
 those three stages share one hash. Run 041's record lists every stage's.
+Run 043 rebuilt both levels from a clean checkout of a commit with the
+ECO's files beside them, and every stage's database and view came out equal
+to run 041's.
 
 11. Changes from the plan
 =========================

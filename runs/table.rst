@@ -909,6 +909,32 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 043
+     - 2026-12-27
+     - d777f91
+     - 211ecd1
+     - bin_slice
+     - make, clean checkout beside the ECO's files: every database as run 041's
+     - +20.2
+     - 0
+     - +6.9
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 043
+     - 2026-12-27
+     - d777f91
+     - 211ecd1
+     - binner
+     - make, clean checkout beside the ECO's files: every database as run 041's
+     - +15.7
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -972,5 +998,7 @@ of cells.
      - 041_clean_signoff_new_machine.rst
    * - 042
      - 042_outline_goals.rst
+   * - 043
+     - 043_frozen_rebuild.rst
    * - 044
      - 044_eco_netlist_change.rst
