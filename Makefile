@@ -323,15 +323,75 @@ FROZEN_SLICE ?= $(abspath $(SLICE))/final.v
 .PHONY: eco-slice-synth eco-slice-patch eco-count eco-self-test
 eco-slice-synth: $(ECO_SLICE)/1_synth.v
 
-eco-slice-patch: $(ECO_SLICE)/1_synth.v
+$(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/1_synth.v $(FROZEN_SLICE) flow/eco/netlist_patch.py
 	TMPDIR=/tmp python3 flow/eco/netlist_patch.py --frozen $(FROZEN_SLICE) --new $(ECO_SLICE)/1_synth.v \
-	  --out $(ECO_SLICE)/patch.tcl
+	  --out $@
+
+eco-slice-patch: $(ECO_SLICE)/patch.tcl
 
 eco-count:
 	python3 tests/eco/count_changes.py $(FROZEN_SLICE) $(ECO_SLICE)/patched.v
 
 eco-self-test: $(ECO_SLICE)/1_synth.v
 	FROZEN=$(FROZEN_SLICE) NEW=$(ECO_SLICE)/1_synth.v bash tests/eco/self_test.sh $(ECO)/self_test
+
+# ----------------------------------------------------------------------------
+# Layout ECO of the slice
+# ----------------------------------------------------------------------------
+
+# The change list (ECO_PATCH) is applied to the signed-off slice, which is
+# never rebuilt here: its files are named by absolute path, so that make
+# does not follow the slice's own rules, and the stamps hold their digests.
+ECO_PATCH       ?= $(ECO_SLICE)/patch.tcl
+ECO_START       := $(abspath $(SLICE))
+ECO_START_FILES := $(ECO_START)/final.odb $(ECO_START)/final.spef
+ECO_TCL         := $(BUILT_TCL) flow/common/scan.tcl flow/bin_slice/setup.tcl flow/bin_slice/clock.tcl \
+                   flow/sdc/bin_slice.sdc
+ECO_SLICE_ENV   := LEVEL=bin_slice BUILD_DIR=$(ECO_SLICE) START_DIR=$(ECO_START) CHANGE_LIST=$(abspath $(ECO_PATCH))
+
+$(ECO_SLICE)/stamps/place: FORCE $(ECO_TCL) flow/bin_slice/eco.tcl flow/eco/bin_slice.tcl flow/eco/changes.tcl \
+                           flow/eco/place.tcl $(ECO_PATCH) $(ECO_START_FILES)
+	$(stamp)
+
+$(ECO_SLICE)/stamps/route: FORCE $(ECO_TCL) flow/eco/route.tcl
+	$(stamp)
+
+$(ECO_SLICE)/stamps/final: FORCE $(ECO_TCL) flow/eco/final.tcl flow/common/stream.py
+	$(stamp)
+
+$(ECO_SLICE)/stamps/compare: FORCE $(COMMON_TCL) flow/eco/compare.tcl $(ECO_START)/final.odb
+	$(stamp)
+
+$(ECO_SLICE)/eco_place.odb: $(ECO_SLICE)/stamps/place
+	@mkdir -p $(ECO_SLICE)/logs
+	$(call run,$(ECO_SLICE)/logs/eco_place.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/place.tcl)
+
+# A detailed route that stops on a pin without access (DRT-1231) is run
+# again from the placed database, not from its own partial wires: started
+# from those, the router read more violations each time and stalled at 674.
+$(ECO_SLICE)/eco_route.odb: $(ECO_SLICE)/eco_place.odb $(ECO_SLICE)/stamps/route
+	@rm -f $(ECO_SLICE)/eco_access.txt
+	@for attempt in 1 2 3 4; do \
+	  log=$(ECO_SLICE)/logs/eco_route_$$attempt.log; \
+	  echo "detailed route, attempt $$attempt: $$log"; \
+	  if { time $(ECO_SLICE_ENV) $(OPENROAD) flow/eco/route.tcl ; } > $$log 2>&1; then exit 0; fi; \
+	  grep -q 'DRT-1231' $$log || break; \
+	done; tail -n 30 $$log; exit 1
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/eco_route.odb $(ECO_SLICE)/stamps/final
+	$(call run,$(ECO_SLICE)/logs/eco_final.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/final.tcl)
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
+	$(call run,$(ECO_SLICE)/logs/eco_stream.log,LEVEL=bin_slice $(STREAM) -rd def_file=$(ECO_SLICE)/final.def -rd out=$@ -r flow/common/stream.py)
+
+$(ECO_SLICE)/reports/eco_compare.txt: $(ECO_SLICE)/final.odb $(ECO_SLICE)/stamps/compare
+	$(call run,$(ECO_SLICE)/logs/eco_compare.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/compare.tcl)
+
+.PHONY: eco-slice eco-slice-place eco-slice-route eco-slice-check
+eco-slice:       $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/reports/eco_compare.txt
+eco-slice-place: $(ECO_SLICE)/eco_place.odb
+eco-slice-route: $(ECO_SLICE)/eco_route.odb
+eco-slice-check: $(ECO_SLICE)/reports/eco_compare.txt
 
 # ----------------------------------------------------------------------------
 # ECO slice views and the top with them

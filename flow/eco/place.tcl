@@ -1,0 +1,896 @@
+# ============================================================================
+# place.tcl  Change list, placement, clock, scan and repair on a routed level
+# ============================================================================
+
+source [file dirname [file dirname [file normalize [info script]]]]/common/session.tcl
+source $flow_dir/common/built.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/eco/changes.tcl
+
+set eco_hold_margin_ps $eco_margin_ps
+set eco_slew_margin_pct 10
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
+source $flow_dir/eco/$level.tcl
+
+set start_dir   [file normalize $::env(START_DIR)]
+set change_list [file normalize $::env(CHANGE_LIST)]
+
+read_corner_views {slow fast}
+read_db $start_dir/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_clock_wire_rc
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/reports
+set summary [open $build_dir/reports/eco_place.txt w]
+proc note {line} {
+  puts "eco: $line"
+  puts $::summary $line
+}
+
+# The incremental global route must see every edit from here on.
+global_route -start_incremental
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+set frozen [dict create]
+set removed_fill {}
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+    continue
+  }
+  dict set frozen [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set pins_before [net_pins]
+
+set chains_before [trace_chains $scan_chain_count]
+note "chains before: [lmap chain $chains_before {expr {[llength $chain] - 1}}]"
+
+foreach entry $removed_fill {
+  odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+}
+
+# ============================================================================
+# Change list
+# ============================================================================
+
+source $change_list
+
+set new_flops [dict keys $eco_flops]
+note "change list [file tail $change_list]: [llength $eco_added] cells added ([llength $new_flops] registers), [llength $eco_removed] removed"
+foreach entry $eco_removed {
+  note "removed [lindex $entry 0] ([lindex $entry 1])"
+}
+
+foreach name $eco_added {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" &&
+        !([dict exists $eco_flops $name] && $pin in {CLK SE SI})} {
+      error "eco: input $name/$pin is left open by the change list"
+    }
+  }
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Each new cell starts at the mean of its nets' centres, each net counted
+# from its placed pins; nets of more than max_fanout pins are left out. A
+# cell that reaches only ports starts there. Rounds let cells that reach
+# only other new cells follow them.
+set targets [dict create]
+proc placement_target {inst} {
+  set inner {}
+  set outer {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    if {[llength [$net getITerms]] > $::max_fanout + 1} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[dict exists $::targets [$cell getName]]} {
+        lappend points [dict get $::targets [$cell getName]]
+      } elseif {[$cell isPlaced]} {
+        lappend points [term_center $other]
+      }
+    }
+    set inside [llength $points]
+    foreach bterm [$net getBTerms] {
+      lappend points [term_center $bterm]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    if {$inside > 0} {
+      lappend inner $point
+    } else {
+      lappend outer $point
+    }
+  }
+  set points [expr {[llength $inner] > 0 ? $inner : $outer}]
+  if {[llength $points] == 0} {
+    return ""
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  foreach name $eco_added {
+    set target [placement_target [$block findInst $name]]
+    if {$target ne ""} {
+      dict set targets $name $target
+    }
+  }
+}
+foreach name $new_flops {
+  if {![dict exists $targets $name]} {
+    dict set targets $name [center [$block findInst [dict get $eco_flops $name]]]
+    note "$name reaches no placed cell; it starts at its clock reference"
+  }
+}
+foreach name $eco_added {
+  if {![dict exists $targets $name]} {
+    error "eco: $name reaches no placed cell or port"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# A new gate takes the place of a free spare of the same cell (any flavour)
+# within spare_reach_um of its start. The spare keeps its name, master and
+# place, and its tie is cut.
+proc free_spares {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_\d+\.cell\d+$} [$inst getName]] ||
+        [string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*.low [$net getName]])} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [signal_loads $net] > 0} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+set spares [free_spares]
+set reach [expr {round($spare_reach_um * [$block getDbUnitsPerMicron])}]
+set bound [dict create]
+foreach name $eco_added {
+  if {[dict exists $eco_flops $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set kind [footprint [$inst getMaster]]
+  set best ""
+  set best_distance $reach
+  foreach spare $spares {
+    if {[footprint [$spare getMaster]] ne $kind || [dict exists $bound [$spare getName]]} {
+      continue
+    }
+    set gap [distance [center $spare] [dict get $targets $name]]
+    if {$gap <= $best_distance} {
+      set best $spare
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $best setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    set spare_iterm [$best findITerm $pin]
+    if {[$spare_iterm getNet] ne "NULL"} {
+      $spare_iterm disconnect
+    }
+    $spare_iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  dict set bound [$best getName] $name
+  dict unset targets $name
+  note [format "%s bound to spare %s (%s), %.1f um from its start" $name [$best getName] \
+    [[$best getMaster] getName] [ord::dbu_to_microns $best_distance]]
+}
+set placed {}
+foreach name $eco_added {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend placed $name
+  }
+}
+set eco_added $placed
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+foreach name $eco_added {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  lassign [dict get $targets $name] x y
+  $inst setOrient R0
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Frozen cells are locked, so that only the new ones move, and get their
+# own status back after.
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+
+set moved {}
+foreach name $eco_added {
+  set inst [$block findInst $name]
+  lappend moved [ord::dbu_to_microns [distance [center $inst] [dict get $targets $name]]]
+}
+if {[llength $moved] > 0} {
+  note [format "%d new cells placed, legalization moved them %.2f um on average, %.2f at most" \
+    [llength $moved] [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}] [tcl::mathfunc::max {*}$moved]]
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+# A new register joins the leaf net of the nearest register of its clock
+# reference's branch (the same clock gate, or the free-running tree), among
+# leaves under max_fanout loads. The tree itself stays as built.
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $frozen [$inst getName]] &&
+      ![string match spare_* [$inst getName]]} {
+    dict lappend domains [clock_root $inst] $inst
+  }
+}
+
+set clock_nets [dict create]
+foreach name $new_flops {
+  set inst [$block findInst $name]
+  set root [clock_root [$block findInst [dict get $eco_flops $name]]]
+  if {$root eq "" || ![dict exists $domains $root]} {
+    error "eco: no clock branch found for the reference of $name"
+  }
+  set best ""
+  foreach flop [dict get $domains $root] {
+    set net [[$flop findITerm CLK] getNet]
+    if {[signal_loads $net] >= $max_fanout} {
+      continue
+    }
+    set gap [distance [center $flop] [center $inst]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco: every leaf of $root is full"
+  }
+  [$inst findITerm CLK] connect $best
+  dict lappend clock_nets [$best getName] $name
+  note [format "%s clocked from %s (%s), nearest leaf register %.1f um away" $name [$best getName] \
+    $root [ord::dbu_to_microns $best_distance]]
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains take new registers of their own clock port, one at a time, the
+# closest pair of register and chain first. Only the shortest chains take
+# one, so that lengths stay within one of each other; a chain of the same
+# port needs no lockup latch, as in the frozen stitching. Each register goes
+# before or after its nearest register on the chain, whichever adds less
+# wire. New scan enables hang on a scan_en buffer of their own beside the
+# pin: joining the frozen enable tree would reroute whole leaves of it.
+set chains $chains_before
+set places {}
+set ports {}
+foreach chain $chains {
+  set points {}
+  foreach stop $chain {
+    lappend points [center [$stop getInst]]
+  }
+  lappend places $points
+  lappend ports [clock_port [[lindex $chain 0] getInst]]
+}
+
+if {[llength $new_flops] > 0} {
+  set scan_enable_pin [$block findBTerm scan_en]
+  set enable_buffer [odb::dbInst_create $block [eco_master $buffer_cell] eco_scan_enable]
+  set scan_enable [odb::dbNet_create $block eco_scan_enable_net]
+  [$enable_buffer findITerm A] connect [$scan_enable_pin getNet]
+  [$enable_buffer findITerm Y] connect $scan_enable
+  lassign [term_center $scan_enable_pin] x y
+  $enable_buffer setLocation $x $y
+  $enable_buffer setPlacementStatus PLACED
+  lappend eco_added [$enable_buffer getName]
+}
+
+set pending $new_flops
+while {[llength $pending] > 0} {
+  set lengths [lmap chain $chains {expr {[llength $chain] - 1}}]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set best ""
+  foreach name $pending {
+    set inst [$block findInst $name]
+    set port [clock_port $inst]
+    set place [center $inst]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      if {[lindex $lengths $index] != $shortest || [lindex $ports $index] ne $port} {
+        continue
+      }
+      set position 0
+      foreach point [lrange [lindex $places $index] 0 end-1] {
+        set gap [distance $point $place]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $name $index $position]
+        }
+        incr position
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no chain of the clock port of [lindex $pending 0] may take it"
+  }
+  lassign $best gap name index position
+  set pending [lsearch -all -inline -not -exact $pending $name]
+  set inst [$block findInst $name]
+  set chain [lindex $chains $index]
+  set points [lindex $places $index]
+
+  # Before the neighbour (the link into its SI) or after it (the link into
+  # the next stop)
+  set place [center $inst]
+  set neighbour [lindex $points $position]
+  set next [lindex $points $position+1]
+  if {$position == 0} {
+    set previous [term_center [$block findBTerm "scan_in\[$index\]"]]
+  } else {
+    set previous [lindex $points $position-1]
+  }
+  set before [expr {[distance $previous $place] + [distance $place $neighbour] - [distance $previous $neighbour]}]
+  set after  [expr {[distance $neighbour $place] + [distance $place $next] - [distance $neighbour $next]}]
+  set at [expr {$before <= $after ? $position : $position + 1}]
+
+  set stop [lindex $chain $at]
+  set link [$stop getNet]
+  $stop disconnect
+  [$inst findITerm SI] connect $link
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_scan]
+    [$inst findITerm QN] connect $output
+  }
+  $stop connect $output
+  lset chains $index [linsert $chain $at [$inst findITerm SI]]
+  lset places $index [linsert $points $at $place]
+
+  [$inst findITerm SE] connect $scan_enable
+  note [format "%s on chain %d at %d of %d, %s its neighbour, %.1f um away" \
+    $name $index $at [expr {[llength $chain] - 1}] [expr {$at == $position ? "before" : "after"}] \
+    [ord::dbu_to_microns $gap]]
+}
+
+set chains [trace_chains $scan_chain_count]
+set lengths [lmap chain $chains {expr {[llength $chain] - 1}}]
+note "chains after: $lengths"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "scan: chain lengths differ by more than one: $lengths"
+}
+
+# ============================================================================
+# Input ports
+# ============================================================================
+
+# New loads of an input port hang behind a port buffer of their own beside
+# the pin, as buffer_ports gave every input, and the frozen loads keep the
+# port's net to themselves.
+set port_index 0
+foreach port $eco_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $frozen [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [eco_master $buffer_cell] eco_input$port_index]
+  set buffered [odb::dbNet_create $block eco_input_net$port_index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [term_center $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend eco_added [$buffer getName]
+  note "$port buffered by [$buffer getName] for [llength $loads] new loads"
+  incr port_index
+}
+global_connect
+
+# ============================================================================
+# Repair of the new and changed paths
+# ============================================================================
+
+# Unchanged nets keep their extracted parasitics from the frozen SPEF; the
+# changed and new ones are estimated from their Steiner trees. The SPEF is
+# read without the changed nets, whose pins it no longer matches, and
+# without coupling to nets that are gone.
+proc spef_without {source target skipped gone} {
+  set skip [dict create]
+  foreach name $skipped {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set absent [dict create]
+  foreach name $gone {
+    dict set absent [string map {\\ {}} $name] 1
+  }
+  set input [open $source]
+  set output [open $target w]
+  set dropped [dict create]
+  set removed [dict create]
+  set section ""
+  set copying 1
+  while {[gets $input line] >= 0} {
+    set coupled 0
+    if {[string match {\*NAME_MAP*} $line] || [string match {\*PORTS*} $line]} {
+      set section [lindex $line 0]
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section D_NET
+      set copying [expr {![dict exists $dropped [lindex $line 1]]}]
+    } elseif {[string match {\*CAP*} $line] || [string match {\*RES*} $line]} {
+      set section [lindex $line 0]
+    } elseif {$section eq "*NAME_MAP" && [regexp {^(\*\d+) (.*)$} $line -> index name]} {
+      set plain [string map {\\ {}} $name]
+      if {[dict exists $skip $plain]} {
+        dict set dropped $index 1
+      }
+      if {[dict exists $absent $plain]} {
+        dict set removed $index 1
+      }
+    } elseif {$section eq "*CAP" && $copying} {
+      foreach {reference index} [regexp -all -inline {(\*\d+):} $line] {
+        if {[dict exists $removed $index]} {
+          set coupled 1
+        }
+      }
+    }
+    if {$copying && !$coupled} {
+      puts $output $line
+    }
+    if {[string match {\*END*} $line]} {
+      set copying 1
+    }
+  }
+  close $input
+  close $output
+  return [dict size $dropped]
+}
+
+set changed [changed_nets $pins_before]
+set kept_spef $build_dir/eco_kept.spef
+set gone {}
+foreach name [dict keys $pins_before] {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend gone $name
+  }
+}
+set dropped [spef_without $start_dir/final.spef $kept_spef $changed $gone]
+estimate_parasitics -placement
+read_spef $kept_spef
+note "[llength $changed] changed nets estimated, $dropped of them dropped from the frozen SPEF"
+
+# Pins of the new cells, of the spares they took and of the changed nets,
+# clock pins aside: the new and changed paths run through them.
+proc eco_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst] || ([dict exists $::frozen $name] && ![dict exists $::bound $name])} {
+      continue
+    }
+    lappend pins {*}[get_pins -of_objects [get_cells $name]]
+  }
+  foreach name $::changed {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -of_objects $net]
+    }
+  }
+  set kept {}
+  foreach pin [lsort -unique $pins] {
+    if {![sta::is_clock $pin] && [get_property $pin lib_pin_name] ne "CLK"} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+proc worst_slack {corner delay args} {
+  set paths [find_timing_paths -corner $corner -path_delay $delay {*}$args]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+proc report_new_paths {stage} {
+  set pins [eco_pins]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set kind [dict get {max setup min hold} $delay]
+      report_checks -corner $corner -path_delay $delay -through $pins -group_path_count 10 \
+        -fields {slew cap fanout} -format full_clock_expanded \
+        > $::build_dir/reports/${stage}_new_${kind}_$corner.txt
+      note "$stage: $kind at $corner, [worst_slack $corner $delay -through $pins] ps through new and changed nets, [worst_slack $corner $delay] ps over all"
+    }
+  }
+}
+report_new_paths eco_before_repair
+
+# Repair may touch only changed and new nets: every other net is
+# dont_touch while it runs. Hold repair only adds buffers; setup repair
+# only sizes, with the frozen cells dont_touch too, since a frozen cell
+# that grew would no longer fit in its place.
+set protected {}
+set changed_set [dict create]
+foreach name $changed {
+  dict set changed_set $name 1
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed_set [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend protected $net
+  }
+}
+
+proc frozen_changes {} {
+  set changes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen $name] && [lindex [dict get $::frozen $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changes $name
+    }
+  }
+  return $changes
+}
+
+# The scan enable is constant in both modes, so repair would pass its new
+# net by, as at the tree stage: the case is lifted while repair_design runs.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin_pct
+set_case_analysis 0 [get_ports scan_en]
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set worst [worst_slack slow max -through [eco_pins]]
+if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+if {[llength [frozen_changes]] > 0} {
+  error "eco: repair resized frozen cells: [lrange [frozen_changes] 0 9]"
+}
+
+# Where sizing the new cells is not enough, the combinational cells of the
+# new paths under the margin take the fastest flavour of their footprint,
+# frozen ones too: a flavour swap keeps a cell's place and wires, as in the
+# swap stage. A swap that takes hold through its cell below both the margin
+# and what it was is undone.
+set fast_tag [vt_tag [lindex $vt_flavours end]]
+proc swap_to_fast {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$::fast_tag fast_name
+  set fast [[ord::get_db] findMaster $fast_name]
+  if {$fast eq "NULL" || $fast eq [$inst getMaster]} {
+    return 0
+  }
+  $inst swapMaster $fast
+  return 1
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [sta::is_clock $pin]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] && ![string match *DF* $master] &&
+        ![string match *DLL* $master] && ![string match ICG* $master] && $inst ni $cells} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# One cell at a time: the swap that gains most on the worst new path. An
+# endpoint that no swap helps is left, and the next one taken. This runs
+# again after hold repair, whose buffers can slow a setup path that shares
+# a changed net.
+proc swap_for_setup {pins} {
+  global eco_setup_margin_ps eco_hold_margin_ps
+  set swapped {}
+  set hopeless [dict create]
+  while {[llength $swapped] < 100} {
+    set path ""
+    foreach candidate [find_timing_paths -corner slow -path_delay max -through $pins \
+                         -slack_max $eco_setup_margin_ps -group_path_count 1000] {
+      if {![dict exists $hopeless [get_full_name [get_property $candidate endpoint]]]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+
+    # Path objects go stale once the timer runs again: keep what is needed.
+    set endpoint [get_property $path endpoint]
+    set path_slack [get_property $path slack]
+    set cells [path_cells $path]
+    set best ""
+    set best_slack [expr {$path_slack + 0.5}]
+    foreach inst $cells {
+      set cell_pins [get_pins -of_objects [get_cells [$inst getName]]]
+      set hold_before [worst_slack fast min -through $cell_pins]
+      set master [$inst getMaster]
+      if {![swap_to_fast $inst]} {
+        continue
+      }
+      set slack [worst_slack slow max -through $pins -to $endpoint]
+      set hold_after [worst_slack fast min -through $cell_pins]
+      $inst swapMaster $master
+      if {$hold_after ne "none" && $hold_after < $eco_hold_margin_ps && $hold_after < $hold_before} {
+        continue
+      }
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      note "setup: no flavour swap helps [get_full_name $endpoint] further ([format %.1f $path_slack] ps)"
+      dict set hopeless [get_full_name $endpoint] 1
+      continue
+    }
+    set master [[$best getMaster] getName]
+    swap_to_fast $best
+    lappend swapped "[$best getName] $master -> [[$best getMaster] getName]"
+  }
+  note "setup: [llength $swapped] cells to the fastest flavour, new and changed paths now at [worst_slack slow max -through $pins] ps"
+  foreach line $swapped {
+    note "swapped $line"
+  }
+  return $swapped
+}
+
+swap_for_setup [eco_pins]
+set flavour_swaps [frozen_changes]
+
+repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps + $eco_hold_estimate_ps}] \
+  -max_buffer_percent $eco_hold_buffer_percent
+
+foreach net $protected {
+  $net setDoNotTouch 0
+}
+if {[frozen_changes] ne $flavour_swaps} {
+  error "eco: hold repair changed frozen cells: [frozen_changes]"
+}
+swap_for_setup [eco_pins]
+
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen [$inst getName]] && ![is_fill $inst] && [$inst getName] ni $eco_added} {
+    lappend repair_cells [$inst getName]
+  }
+}
+note "repair added [llength $repair_cells] cells: $repair_cells"
+lappend eco_added {*}$repair_cells
+legalize
+report_new_paths eco_after_repair
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# The router must see the decaps' metal, so fill goes in ahead of it. The
+# filler placer treats fill as free space, so old fill can't simply be put
+# back: the whole core is filled again, which gives every gap that no new
+# cell touched the same cells, names and places as before.
+set fillers {}
+foreach flavour $vt_flavours {
+  foreach name $filler_cells {
+    lappend fillers ${name}_ASAP7_75t_[vt_tag $flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+set same 0
+foreach entry $removed_fill {
+  lassign $entry name master x y orient status
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y] &&
+      [$inst getOrient] eq $orient} {
+    incr same
+  }
+}
+set fill_count 0
+foreach inst [$block getInsts] {
+  incr fill_count [is_fill $inst]
+}
+note "fill: $same of [llength $removed_fill] cells as before, $fill_count in all"
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+foreach name [dict keys $frozen] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] ne [lindex [dict get $frozen $name] 1]} {
+    error "eco: $name is [$inst getPlacementStatus], was [lindex [dict get $frozen $name] 1]"
+  }
+}
+
+set floating {}
+set undriven {}
+set empty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set drivers [llength [$net getBTerms]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr drivers -1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  set loads [signal_loads $net]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    incr empty
+  } elseif {$drivers == 0 && $loads > 0} {
+    lappend undriven [$net getName]
+  } elseif {$drivers > 1} {
+    error "eco: net [$net getName] has $drivers drivers"
+  }
+}
+if {[llength $undriven] > 0} {
+  error "eco: nets without a driver: [lrange $undriven 0 9]"
+}
+note "$empty emptied nets removed"
+
+# ============================================================================
+# Global route of the changed nets
+# ============================================================================
+
+# A net is rerouted when any of its pins changed, moved or now lies on a
+# cell of another master.
+set changed [changed_nets $pins_before]
+
+# Yosys refuses a netlist in which a cell and a net share a name.
+foreach name $changed {
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: net $name has the name of a cell"
+  }
+}
+set cleared 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+note "[llength $changed] nets with changed pins, $cleared wires removed"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+set handle [open $build_dir/eco_cells.txt w]
+puts $handle [join [concat $eco_added [dict keys $bound]] "\n"]
+close $handle
+set handle [open $build_dir/eco_nets.txt w]
+puts $handle [join $changed "\n"]
+close $handle
+set handle [open $build_dir/eco_removed.txt w]
+puts $handle [join [lmap entry $eco_removed {lindex $entry 0}] "\n"]
+close $handle
+
+close $summary
+save_stage eco_place
