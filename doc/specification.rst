@@ -933,8 +933,9 @@ changes 1,012 instances, 3.98% of the slice (run 044).
 The ECO therefore leaves the rectangle logic as it is, working in one mode
 at a time. A set whose enabled rectangles have both modes (a mixed set)
 takes two passes through it: the first in the mode opposite to rectangle
-0's, the second in rectangle 0's. The input queue keeps the word at its head
-for the second pass, and takes it, returning its credit, only then. The
+0's, the second in rectangle 0's. The clip stage holds the word for the
+second pass, whose flag is a register, so the stage advance reads no data.
+The
 range registers of rectangles 1 to 3 load only in the pass of their own
 mode, by an enable of their own. Rectangle 0 loads in both passes, and the
 second one stays. A primitive of a mixed set therefore takes the footprint
@@ -971,7 +972,7 @@ exactly and the netlist change as run 044 found it.
      - 18
    * - ``bin_footprint``
      - Mixed-set detection, the pass flag, the pass mode in
-       ``clip_inclusive``, ``word_take`` held for a first pass, and
+       ``clip_inclusive``, the stage advance held for a first pass, and
        ``range_valid``; the modes of rectangles 1 to 3 at the clip and range
        stages, the flag that an inclusive rectangle is enabled, and the load
        enables of the 93 range flip-flops of rectangles 1 to 3 (bit 7 of
@@ -1021,9 +1022,9 @@ An instance is a standard cell or macro other than a fill, decap or tap cell
 (the slice has 25,444 at freeze), and the ECO's limit of 2% is 508 instances
 added, removed, resized, spare cells connected and cells rewired together.
 The change that ``flow/eco/netlist_patch.py`` finds and proves for this RTL
-adds 262, removes 22 and rewires 302 instances: 586, 2.30% (run 044), before
+adds 208, removes 21 and rewires 287 instances: 516, 2.03% (run 044), before
 the layout stage adds its hold buffers and scan connections. The target is
-missed. Three RTL forms were tried (in place, two passes with
+missed by 8 instances. Three RTL forms were tried (in place, two passes with
 enables, two passes with clock gates and a two-cycle tile test), and the
 best stays listed as open with its cause: the keep logic of the tile test,
 for which the frozen netlist has no net of one rectangle's hit, and the load

@@ -1,5 +1,5 @@
 diff --git a/rtl/slice/bin_footprint.sv b/rtl/slice/bin_footprint.sv
-index d228568..4cdcbdd 100644
+index d228568..86a42b3 100644
 --- a/rtl/slice/bin_footprint.sv
 +++ b/rtl/slice/bin_footprint.sv
 @@ -16,7 +16,8 @@ module bin_footprint #(
@@ -21,7 +21,7 @@ index d228568..4cdcbdd 100644
    output logic [3:0]   range_rect_enable,
    output logic [31:0]  range_rect_x_lo,
    output logic [31:0]  range_rect_x_hi,
-@@ -88,10 +91,17 @@ module bin_footprint #(
+@@ -88,10 +91,16 @@ module bin_footprint #(
    logic [191:0] clip_rects;
    logic [3:0]   clip_enable;
    logic         clip_inclusive;
@@ -34,28 +34,25 @@ index d228568..4cdcbdd 100644
    logic         advance_range;
 +  logic         word_any_inclusive;
 +  logic         word_mixed;
-+  logic         word_first_pass;
 +  logic [3:0]   rect_load;
  
    logic [11:0] box_x0;
    logic [11:0] box_y0;
-@@ -132,30 +142,42 @@ module bin_footprint #(
+@@ -132,30 +141,44 @@ module bin_footprint #(
    assign scissor_row = local_low(scissor_y0, slice_y ? 6'd0 : 6'd32);
    assign first_row   = (scissor_row > box_row) ? scissor_row : box_row;
  
 +  // Rectangle modes. A set that enables rectangles of both modes takes two
 +  // passes through the rectangle logic, which works in one mode at a time:
-+  // first in the mode opposite to rectangle 0's, then in rectangle 0's. The
-+  // word stays at the head of the queue for its second pass.
++  // first in the mode opposite to rectangle 0's, then in rectangle 0's.
 +  assign word_any_inclusive = |(word_state[243:240] & word_rect_inclusive);
 +  assign word_mixed         = word_state_ok & word_any_inclusive & (|(word_state[243:240] & ~word_rect_inclusive));
-+  assign word_first_pass    = word_mixed & ~clip_first_pass;
 +
    // Stage advance
    assign advance_range = ~range_valid | range_take;
-   assign advance_clip  = ~clip_valid | advance_range;
--  assign word_take     = advance_clip & word_valid;
-+  assign word_take     = advance_clip & word_valid & ~word_first_pass;
+-  assign advance_clip  = ~clip_valid | advance_range;
++  assign advance_clip  = ~clip_valid | (advance_range & ~clip_first_pass);
+   assign word_take     = advance_clip & word_valid;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -65,7 +62,9 @@ index d228568..4cdcbdd 100644
      end else if (advance_clip) begin
 -      clip_valid <= word_valid;
 +      clip_valid      <= word_valid;
-+      clip_first_pass <= word_valid & word_first_pass;
++      clip_first_pass <= word_valid & word_mixed;
++    end else if (advance_range) begin
++      clip_first_pass <= 1'b0;
      end
    end
  
@@ -86,15 +85,17 @@ index d228568..4cdcbdd 100644
 +      clip_box            <= {bottom, right, top, left};
 +      clip_rects          <= word_state[239:48];
 +      clip_enable         <= word_state[243:240];
-+      clip_inclusive      <= word_mixed ? (word_rect_inclusive[0] ^ word_first_pass) : word_any_inclusive;
++      clip_inclusive      <= word_mixed ? ~word_rect_inclusive[0] : word_any_inclusive;
 +      clip_rect_inclusive <= word_rect_inclusive[3:1];
 +      clip_mixed          <= word_mixed;
 +      clip_test           <= word_state_ok & (|word_state[243:240]);
 +      clip_y_lo           <= first_row[6:0];
++    end else if (advance_range && clip_first_pass) begin
++      clip_inclusive      <= ~clip_inclusive;
      end
    end
  
-@@ -254,29 +276,42 @@ module bin_footprint #(
+@@ -254,29 +277,42 @@ module bin_footprint #(
      if (!rst_n) begin
        range_valid <= 1'b0;
      end else if (advance_range) begin

@@ -89,18 +89,34 @@ counter's on the proved patched netlist, on run 041's frozen slice.
      - 233
      - 654
      - 2.57%
-   * - 2, with one pass flag: the ECO's RTL
+   * - 2, the word held at the queue's head, with one pass flag
      - as committed (nets re-driven, dead cells turned)
      - 262
      - 22
      - 302
      - 586
      - 2.30%
+   * - 2, the clip stage held: the ECO's RTL
+     - the same
+     - 208
+     - 21
+     - 287
+     - 516
+     - 2.03%
 
 Every proof was ``UNSATISFIABLE`` (equal), in 47 to 57 s each, after up to
-five counterexamples. The last row is ``make eco-slice-patch`` and ``make
-eco-count`` on the committed script and RTL (580 s to the proof); its 262
-added instances are 27 flip-flops and 235 gates, 55 of them inverters. One run of the load split made a combinational loop,
+five counterexamples. The last two rows are ``make eco-slice-patch`` and
+``make eco-count`` on the committed script (580 s and 992 s to the proof).
+The last one's 208 added instances are 27 flip-flops and 181 gates, 48 of
+them inverters, most of them for the true output of a register, since the
+scan flip-flop has only QN.
+
+Holding the clip stage for the second pass changes the stage advance, which
+some 450 clip registers read, but one re-driven net mends them all. Holding
+the word at the queue's head instead makes ``word_take`` depend on the word
+itself, through the mixed-set test: the layout stage on that change list
+(below) read setup at SS 83.9 ps short on the enables of the queue's clock
+gates, where the frozen ``word_take`` depends on no data. One run of the load split made a combinational loop,
 which yosys refused in the miter, so that split is off by default
 (``--named-loads``).
 
@@ -128,13 +144,31 @@ both modes. Their cost is in three places:
 Result
 ======
 
-No attempt comes below 2%. The best, attempt 2 with one pass flag at 2.30%
-(586 instances, 78 over the limit), stays in ``signoff/pending`` with this
-cause, and is the ECO's RTL patch in ``eco/`` (its first version carried an
-equal second pass flag, which synthesis merged). The changes left for the
-last step, building cones, are those of 61 range flip-flops, the four
-slot-valid registers of the tile test, which take the keep decision, and
-``clip_inclusive``.
+No attempt comes below 2%. The best, attempt 2 with the clip stage held, at
+2.03% (516 instances, 8 over the limit of 508), stays in
+``signoff/pending`` with this cause, and is the ECO's RTL patch in ``eco/``.
+The changes left for the last step, building cones, are those of 50 range
+flip-flops, one range enable, the four slot-valid registers of the tile
+test, which take the keep decision, and ``clip_inclusive``.
+
+Layout trial
+============
+
+The layout stage (``make eco-slice``) ran on the change list of the word held
+at the queue's head (586 instances), on run 041's slice, four threads. Its
+placement step added 70 cells of repair (58 hold buffers, 12 fanout, slew
+and wire buffers), resized 118 cells (``RSZ-0051``: 14 larger, 104 by
+flavour) and swapped 40 to the fastest flavour afterwards, all of which the
+counter counts, and estimated before routing:
+
+.. code-block:: text
+
+   eco: eco_after_repair: setup at slow, -83.9 ps through new and changed nets, -83.9 ps over all
+   eco: eco_after_repair: hold at fast, 1.1 ps through new and changed nets, 1.1 ps over all
+   eco: setup: no flavour swap helps u_in.g_entry[4].u_gate_entry.u_icg/ENA further (-84.0 ps)
+
+The miss is on the enables of the queue's clock gates, through
+``word_take``, which the committed RTL no longer changes.
 
 Not run
 =======
