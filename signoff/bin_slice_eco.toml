@@ -25,6 +25,22 @@ except = ["FILLER_*"]
 reason = "fill and decap cells make room for the ECO's cells and are placed again after routing"
 
 # ============================================================================
+# ECO goals
+# ============================================================================
+
+# No frozen cell moves, and the cells added, removed and resized stay under
+# 2% of the frozen slice's 25,444 instances. The project's own count
+# (tests/eco/count_changes.py) adds the rewired cells.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_removed + cells_resized"
+max    = 508
+
+# ============================================================================
 # Modes
 # ============================================================================
 

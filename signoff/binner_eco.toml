@@ -24,6 +24,15 @@ except = ["FILLER_*"]
 reason = "fill and decap cells make room for any cell the ECO adds and are placed again after routing"
 
 # ============================================================================
+# ECO goals
+# ============================================================================
+
+# No frozen cell of the top moves.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ============================================================================
 # Modes
 # ============================================================================
 
