@@ -2,9 +2,9 @@
 .. integration.rst  Hand-off views and their use at the chip
 .. ============================================================================
 
-==========================================
+===========================================
 Maryport-BIN tile binner: integration notes
-==========================================
+===========================================
 
 1. Hand-off views
 =================
@@ -73,3 +73,22 @@ The fakeram macros of both levels have typical views only. Every figure that
 rests on them is an estimate, and the SDC derates them by 10% each way. The
 open items of the sign-off runs are listed in ``signoff/pending`` and in the
 README.
+
+4. Late ECO
+===========
+
+The ECO revision (Specification, section 12) changes only the slice. At the
+top's ports nothing changes: ``geom_data`` already carries state-word bits
+255:251 in the second beat of a state packet, and the top already drives
+them to every slice. The slice then reads ``bcast_state[255:251]``, which the
+frozen slice leaves unread, with the same 450 ps input budget as the other
+broadcast pins, and its timing views gain setup and hold arcs on those pins.
+Software that leaves bit 255 of every state word at 0 sees the frozen
+revision's binning.
+
+A primitive of a state word whose enabled rectangles have both modes takes
+the slice's footprint stage two cycles, so a stream of such primitives runs
+at one every two cycles, the rate of the throughput goal with no margin.
+
+The ECO's layout and views are not built yet, so ``make handoff`` still
+delivers the frozen design only.
