@@ -109,7 +109,10 @@ five counterexamples. The last two rows are ``make eco-slice-patch`` and
 ``make eco-count`` on the committed script (580 s and 992 s to the proof).
 The last one's 208 added instances are 27 flip-flops and 181 gates, 48 of
 them inverters, most of them for the true output of a register, since the
-scan flip-flop has only QN.
+scan flip-flop has only QN. ``make eco-slice-place`` on a clean clone of
+commit 5a725dc, which synthesized the patched RTL and made the change list
+itself, gave the same change list, byte for byte (SHA-256 ``abcdcc34...``),
+in 1,242 s on a busy machine.
 
 Holding the clip stage for the second pass changes the stage advance, which
 some 450 clip registers read, but one re-driven net mends them all. Holding
