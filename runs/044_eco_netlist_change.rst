@@ -173,9 +173,28 @@ counter counts, and estimated before routing:
 The miss is on the enables of the queue's clock gates, through
 ``word_take``, which the committed RTL no longer changes.
 
+The same stage then ran on the committed change list (516 instances). Its
+placement step estimated setup at SS 50.6 ps short through the new and
+changed nets before repair, and met it after 20 frozen cells took the
+fastest flavour and repair added 79 cells (hold, fanout, slew and wire
+buffers) and resized 103 (``RSZ-0051``: 28 larger, 75 by flavour):
+
+.. code-block:: text
+
+   eco: eco_after_repair: setup at slow, 25.4 ps through new and changed nets, 20.2 ps over all
+   eco: eco_after_repair: hold at fast, 6.2 ps through new and changed nets, 3.4 ps over all
+
+These are estimates before routing; the frozen slice reads +20.2 ps and
++4.2 ps at sign-off. Repair and flavour swaps add about 200 instances to the
+count, so the placed change is near 2.8% of the slice by the counter's
+rules.
+
+A run of the script with its one-signal search five levels deep (three by
+default) gave the same 516 instances.
+
 Not run
 =======
 
-No layout was built from these change lists, so their hold buffers, scan
-stitching and clock connections, which the layout stage adds and which
-count too, are not in these figures.
+The table's figures leave out what the layout stage adds. The committed
+change list was placed but, when this record was written, not yet routed,
+extracted or signed off; the queue-head list was placed only.
