@@ -171,7 +171,12 @@ counter counts, and estimated before routing:
    eco: setup: no flavour swap helps u_in.g_entry[4].u_gate_entry.u_icg/ENA further (-84.0 ps)
 
 The miss is on the enables of the queue's clock gates, through
-``word_take``, which the committed RTL no longer changes.
+``word_take``, which the committed RTL no longer changes. Routed anyway, the
+list left 333 violations and a pin without access (``DRT-1231``) at the first
+attempt and none at the second, started again from the placed database, with
+no antenna violation; extracted, its new paths read setup at SS 167.7 ps
+short, and the stage stopped before writing the final database (55.6 min in
+all, four threads).
 
 The same stage then ran on the committed change list (516 instances). Its
 placement step estimated setup at SS 50.6 ps short through the new and
@@ -197,4 +202,5 @@ Not run
 
 The table's figures leave out what the layout stage adds. The committed
 change list was placed but, when this record was written, not yet routed,
-extracted or signed off; the queue-head list was placed only.
+extracted or signed off; the queue-head list was routed and extracted, and
+failed.
