@@ -194,6 +194,27 @@ These are estimates before routing; the frozen slice reads +20.2 ps and
 count, so the placed change is near 2.8% of the slice by the counter's
 rules.
 
+Its detailed route stopped at the first attempt on a pin without access
+(``DRT-1231``) and ended clean at the second, started again from the placed
+database: 1,411 nets rerouted, 0 violations, 0 antenna violations (about
+47 min). Extracted, the stage's final step read:
+
+.. code-block:: text
+
+   setup  slow  worst  -103.4 ps, through new cells and changed nets -103.4 ps
+   hold   slow  worst    16.4 ps, through new cells and changed nets 21.0 ps
+   setup  fast  worst   228.1 ps, through new cells and changed nets 228.1 ps
+   hold   fast  worst     6.9 ps, through new cells and changed nets 15.3 ps
+   slew_violations  0
+
+and stopped before writing the final database. The worst paths run from
+``u_in.read_slot[2]`` to ``u_footprint.clip_box[47]`` and ``[45]``: the queue's
+read pointer fans out to the read selection of every lane, and the three new
+lanes' selection sits on the same buffer tree, which the placement's
+estimate read as meeting setup. The stage repairs on estimates only; a
+setup repair on the extracted parasitics, with a further incremental route,
+is the next step.
+
 A run of the script with its one-signal search five levels deep (three by
 default) gave the same 516 instances.
 
@@ -201,6 +222,5 @@ Not run
 =======
 
 The table's figures leave out what the layout stage adds. The committed
-change list was placed but, when this record was written, not yet routed,
-extracted or signed off; the queue-head list was routed and extracted, and
-failed.
+change list and the queue-head list were routed and extracted, and both
+missed setup at SS; neither has a final database, views or a sign-off run.
