@@ -356,6 +356,9 @@ $(ECO_SLICE)/stamps/place: FORCE $(ECO_TCL) flow/bin_slice/eco.tcl flow/eco/bin_
 $(ECO_SLICE)/stamps/route: FORCE $(ECO_TCL) flow/eco/route.tcl
 	$(stamp)
 
+$(ECO_SLICE)/stamps/swap: FORCE $(ECO_TCL) flow/eco/bin_slice.tcl flow/eco/swap.tcl
+	$(stamp)
+
 $(ECO_SLICE)/stamps/final: FORCE $(ECO_TCL) flow/eco/final.tcl flow/common/stream.py
 	$(stamp)
 
@@ -378,7 +381,10 @@ $(ECO_SLICE)/eco_route.odb: $(ECO_SLICE)/eco_place.odb $(ECO_SLICE)/stamps/route
 	  grep -q 'DRT-1231' $$log || break; \
 	done; tail -n 30 $$log; exit 1
 
-$(ECO_SLICE)/final.odb: $(ECO_SLICE)/eco_route.odb $(ECO_SLICE)/stamps/final
+$(ECO_SLICE)/eco_swap.odb: $(ECO_SLICE)/eco_route.odb $(ECO_SLICE)/stamps/swap
+	$(call run,$(ECO_SLICE)/logs/eco_swap.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/swap.tcl)
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/eco_swap.odb $(ECO_SLICE)/stamps/final
 	$(call run,$(ECO_SLICE)/logs/eco_final.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/final.tcl)
 
 $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
@@ -387,10 +393,11 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
 $(ECO_SLICE)/reports/eco_compare.txt: $(ECO_SLICE)/final.odb $(ECO_SLICE)/stamps/compare
 	$(call run,$(ECO_SLICE)/logs/eco_compare.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/compare.tcl)
 
-.PHONY: eco-slice eco-slice-place eco-slice-route eco-slice-check
+.PHONY: eco-slice eco-slice-place eco-slice-route eco-slice-swap eco-slice-check
 eco-slice:       $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/reports/eco_compare.txt
 eco-slice-place: $(ECO_SLICE)/eco_place.odb
 eco-slice-route: $(ECO_SLICE)/eco_route.odb
+eco-slice-swap:  $(ECO_SLICE)/eco_swap.odb
 eco-slice-check: $(ECO_SLICE)/reports/eco_compare.txt
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/common/session.tcl
 source $flow_dir/common/built.tcl
 
-open_built_stage eco_route
+open_built_stage eco_swap
 
 # ============================================================================
 # Database, DEF and netlist

@@ -485,6 +485,90 @@ foreach port $eco_ports {
 global_connect
 
 # ============================================================================
+# New loads on frozen buffer trees
+# ============================================================================
+
+# A new load of a frozen register's output, where the frozen layout
+# buffered that output, joins the net of the register or of one of its
+# buffers, whichever drives nearest to it; scan links stay as stitched.
+# On the register's own net the new loads' wire would slow every frozen
+# path from it (run 044: 17.5 fF on the single-flavour scan flop of a read
+# pointer of the queue, whose frozen paths lost 80 ps). Only the buffers
+# right after the register count, hold buffers aside, which delay on
+# purpose: a load deeper in the tree, or behind the buffers of a logic
+# cell, would wait for one more buffer (run 045's first placement lost 57
+# and 99 ps so on the clock-gate enables of the queue). A buffer passes its
+# input on unchanged, so the function stays the same.
+proc is_tree_buffer {inst} {
+  return [expr {[dict exists $::frozen [$inst getName]] && ![string match hold* [$inst getName]] &&
+                [regexp {^BUFx[0-9]+f?_ASAP7} [[$inst getMaster] getName]]}]
+}
+
+proc buffer_tree {net} {
+  set drivers [list [list $net [net_driver $net]]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_tree_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
+      lappend drivers [list $output [$inst findITerm Y]]
+    }
+  }
+  return $drivers
+}
+
+set moved_loads 0
+dict for {name terms} $pins_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![dict exists $frozen [[$driver getInst] getName]] ||
+      ![string match *DF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set old_loads [dict create]
+  foreach term $terms {
+    dict set old_loads "[lindex $term 0]/[lindex $term 2]" 1
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} &&
+        ![dict exists $old_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  set tree [buffer_tree $net]
+  if {[llength $tree] < 2} {
+    continue
+  }
+  foreach iterm $new_loads {
+    set place [term_center $iterm]
+    set best ""
+    foreach entry $tree {
+      set gap [distance [term_center [lindex $entry 1]] $place]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap [lindex $entry 0]]
+      }
+    }
+    set target [lindex $best 1]
+    if {$target ne $net} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved_loads
+      note "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from $name to [$target getName], driven [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
+    }
+  }
+}
+note "$moved_loads new loads moved onto frozen buffer trees"
+
+# ============================================================================
 # Repair of the new and changed paths
 # ============================================================================
 
@@ -552,9 +636,95 @@ foreach name [dict keys $pins_before] {
   }
 }
 set dropped [spef_without $start_dir/final.spef $kept_spef $changed $gone]
-estimate_parasitics -placement
-read_spef $kept_spef
-note "[llength $changed] changed nets estimated, $dropped of them dropped from the frozen SPEF"
+
+# read_spef drops every estimate, so the changed nets' estimates are written
+# as SPEF and joined to the kept SPEF, in its units: read after the kept
+# SPEF alone, they timed with no wire at all (run 044: +25.4 ps estimated
+# against -103.4 extracted on a net of 12.8 fF of wire).
+proc spef_units {file} {
+  set scale [dict create FF 1e-15 PF 1e-12 NF 1e-9 OHM 1 KOHM 1e3]
+  set units [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*(C|R)_UNIT\s+(\S+)\s+(\S+)} $line -> kind value unit]} {
+      if {![dict exists $scale $unit]} {
+        error "eco: $file: unknown unit $unit"
+      }
+      dict set units $kind [expr {$value * [dict get $scale $unit]}]
+    }
+    if {[string match {\*D_NET *} $line]} {
+      break
+    }
+  }
+  close $handle
+  if {![dict exists $units C] || ![dict exists $units R]} {
+    error "eco: $file has no capacitance or resistance unit"
+  }
+  return $units
+}
+
+proc spef_join {kept estimated target names} {
+  set to [spef_units $kept]
+  set from [spef_units $estimated]
+  set c_factor [expr {[dict get $from C] / [dict get $to C]}]
+  set r_factor [expr {[dict get $from R] / [dict get $to R]}]
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  file copy -force $kept $target
+  set input [open $estimated]
+  set output [open $target a]
+  set copying 0
+  set section ""
+  set joined [dict create]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> raw total]} {
+      set name [string map {\\ {}} $raw]
+      set copying [dict exists $wanted $name]
+      if {$copying} {
+        dict set joined $name 1
+        set line "*D_NET $raw [expr {$total * $c_factor}]"
+      }
+      set section ""
+    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+    } elseif {$copying && $section eq "CAP" && [regexp {^(\d+ \S+) (\S+)$} $line -> head value]} {
+      set line "$head [expr {$value * $c_factor}]"
+    } elseif {$copying && $section eq "RES" && [regexp {^(\d+ \S+ \S+) (\S+)$} $line -> head value]} {
+      set line "$head [expr {$value * $r_factor}]"
+    } elseif {$copying && $section in {CAP RES} && [string trim $line] ne ""} {
+      error "eco: $estimated: line not understood: $line"
+    }
+    if {$copying} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  return $joined
+}
+
+set estimate_base $build_dir/eco_estimate
+estimate_parasitics -placement -spef_file $estimate_base.spef
+set same [expr {![catch {exec cmp -s ${estimate_base}_slow.spef ${estimate_base}_fast.spef}]}]
+if {!$same} {
+  error "eco: the estimated parasitics differ between corners, which one joined SPEF cannot hold"
+}
+set joined_spef $build_dir/eco_joined.spef
+set joined [spef_join $kept_spef ${estimate_base}_slow.spef $joined_spef $changed]
+read_spef $joined_spef
+note "[llength $changed] changed nets, $dropped of them dropped from the frozen SPEF, [dict size $joined] estimated and joined to it"
+set unestimated {}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+      ![dict exists $joined [string map {\\ {}} $name]]} {
+    lappend unestimated $name
+  }
+}
+if {[llength $unestimated] > 0} {
+  error "eco: [llength $unestimated] changed nets of two pins or more have no estimate: [lrange $unestimated 0 9]"
+}
 
 # Pins of the new cells, of the spares they took and of the changed nets,
 # clock pins aside: the new and changed paths run through them.
@@ -605,9 +775,11 @@ proc report_new_paths {stage} {
 report_new_paths eco_before_repair
 
 # Repair may touch only changed and new nets: every other net is
-# dont_touch while it runs. Hold repair only adds buffers; setup repair
-# only sizes, with the frozen cells dont_touch too, since a frozen cell
-# that grew would no longer fit in its place.
+# dont_touch while it runs. Hold repair only adds buffers. Setup repair
+# sizes the new cells and buffers changed nets, with the frozen cells
+# dont_touch, since a frozen cell that grew would no longer fit in its
+# place. Buffers matter where the change list made a dead frozen cell of
+# one load drive many (run 045: a NOR2x1 with 32 loads, 285 ps).
 set protected {}
 set changed_set [dict create]
 foreach name $changed {
@@ -631,6 +803,18 @@ proc frozen_changes {} {
   return $changes
 }
 
+proc frozen_resized {} {
+  set resized {}
+  foreach name [frozen_changes] {
+    regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $::frozen $name] 0] {} before
+    regsub {_ASAP7_75t_[A-Z]+$} [[[[ord::get_db_block] findInst $name] getMaster] getName] {} after
+    if {$before ne $after} {
+      lappend resized $name
+    }
+  }
+  return $resized
+}
+
 # The scan enable is constant in both modes, so repair would pass its new
 # net by, as at the tree stage: the case is lifted while repair_design runs.
 unset_case_analysis [get_ports scan_en]
@@ -652,9 +836,21 @@ if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-if {[llength [frozen_changes]] > 0} {
-  error "eco: repair resized frozen cells: [lrange [frozen_changes] 0 9]"
+
+# Buffering runs with the frozen cells free, since a buffer before loads
+# stops on a dont_touch load (RSZ-3006). Its moves are limited to buffers
+# and load splits, and its last pass swaps flavours, which keeps every
+# frozen cell's footprint and place. A frozen cell that changed size fails
+# the stage.
+set worst [worst_slack slow max -through [eco_pins]]
+if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "buffer,split" \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
+if {[llength [frozen_resized]] > 0} {
+  error "eco: repair resized frozen cells: [lrange [frozen_resized] 0 9]"
+}
+note "setup repair: [llength [frozen_changes]] frozen cells to a faster flavour"
 
 # Where sizing the new cells is not enough, the combinational cells of the
 # new paths under the margin take the fastest flavour of their footprint,
@@ -689,18 +885,21 @@ proc path_cells {path} {
   return $cells
 }
 
-# One cell at a time: the swap that gains most on the worst new path. An
-# endpoint that no swap helps is left, and the next one taken. This runs
-# again after hold repair, whose buffers can slow a setup path that shares
-# a changed net.
+# The worst new path under the margin takes the fastest flavour for all of
+# its cells at once, and each swap that takes hold through its cell below
+# both the margin and what it was is undone. An endpoint that gains nothing
+# is left, and the next one taken. Trying one cell at a time, with the
+# whole set of new paths timed for each, took over half an hour once the
+# estimates carried the changed nets' wire (run 045). This runs again after
+# hold repair, whose buffers can slow a setup path that shares a changed net.
 proc swap_for_setup {pins} {
   global eco_setup_margin_ps eco_hold_margin_ps
   set swapped {}
   set hopeless [dict create]
-  while {[llength $swapped] < 100} {
+  for {set round 0} {$round < 60} {incr round} {
     set path ""
     foreach candidate [find_timing_paths -corner slow -path_delay max -through $pins \
-                         -slack_max $eco_setup_margin_ps -group_path_count 1000] {
+                         -slack_max $eco_setup_margin_ps -group_path_count 200 -endpoint_path_count 1] {
       if {![dict exists $hopeless [get_full_name [get_property $candidate endpoint]]]} {
         set path $candidate
         break
@@ -712,36 +911,34 @@ proc swap_for_setup {pins} {
 
     # Path objects go stale once the timer runs again: keep what is needed.
     set endpoint [get_property $path endpoint]
-    set path_slack [get_property $path slack]
-    set cells [path_cells $path]
-    set best ""
-    set best_slack [expr {$path_slack + 0.5}]
-    foreach inst $cells {
+    set before [get_property $path slack]
+    set changed {}
+    foreach inst [path_cells $path] {
+      set master [$inst getMaster]
       set cell_pins [get_pins -of_objects [get_cells [$inst getName]]]
       set hold_before [worst_slack fast min -through $cell_pins]
-      set master [$inst getMaster]
       if {![swap_to_fast $inst]} {
         continue
       }
-      set slack [worst_slack slow max -through $pins -to $endpoint]
       set hold_after [worst_slack fast min -through $cell_pins]
-      $inst swapMaster $master
       if {$hold_after ne "none" && $hold_after < $eco_hold_margin_ps && $hold_after < $hold_before} {
+        $inst swapMaster $master
         continue
       }
-      if {$slack > $best_slack} {
-        set best $inst
-        set best_slack $slack
-      }
+      lappend changed [list $inst [$master getName]]
     }
-    if {$best eq ""} {
-      note "setup: no flavour swap helps [get_full_name $endpoint] further ([format %.1f $path_slack] ps)"
+    set after [worst_slack slow max -to $endpoint]
+    if {[llength $changed] == 0 || $after eq "none" || $after < $before + 0.5} {
+      foreach entry $changed {
+        [lindex $entry 0] swapMaster [[ord::get_db] findMaster [lindex $entry 1]]
+      }
+      note "setup: no flavour swap helps [get_full_name $endpoint] further ([format %.1f $before] ps)"
       dict set hopeless [get_full_name $endpoint] 1
       continue
     }
-    set master [[$best getMaster] getName]
-    swap_to_fast $best
-    lappend swapped "[$best getName] $master -> [[$best getMaster] getName]"
+    foreach entry $changed {
+      lappend swapped "[[lindex $entry 0] getName] [lindex $entry 1] -> [[[lindex $entry 0] getMaster] getName]"
+    }
   }
   note "setup: [llength $swapped] cells to the fastest flavour, new and changed paths now at [worst_slack slow max -through $pins] ps"
   foreach line $swapped {

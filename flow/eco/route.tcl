@@ -12,7 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 file mkdir $build_dir/reports
 
 # The router's threads are pinned, whatever the session was started with.
-set route_threads 4
+set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
 }
