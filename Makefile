@@ -255,6 +255,9 @@ $(TOP)/binner_%.lib: $(TOP)/final.odb $(TOP)/stamps/abstract
 $(TOP)/binner.lef: $(TOP)/final.odb $(TOP)/stamps/abstract
 	$(call run,$(TOP)/logs/view_lef.log,$(TOP_ENV) VIEW=lef CORNER=slow STAGE=final VIEW_DIR=$(TOP) $(OPENROAD) flow/common/abstract.tcl)
 
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
 HANDOFF := $(BUILD)/handoff
 
@@ -428,6 +431,28 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds
 .PHONY: eco-slice-views eco-top
 eco-slice-views: $(ECO_SLICE_VIEWS)
 eco-top:         $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# ECO top views
+# ----------------------------------------------------------------------------
+
+# The ECO top's abstract and timing views, written as the frozen top's are,
+# one corner a session. Its timing model reads the ECO slice's views, so
+# that the newly read state pins carry their arcs up to the top.
+ECO_TOP_VIEWS := $(ECO_TOP)/binner.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/binner_$(corner).lib)
+ECO_TOP_VENV  := LEVEL=binner BUILD_DIR=$(ECO_TOP) BLOCK_VIEWS=$(ECO_SLICE) STAGE=final VIEW_DIR=$(ECO_TOP)
+
+$(ECO_TOP)/stamps/abstract: FORCE $(COMMON_TCL) flow/common/abstract.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(ECO_TOP)/binner_%.lib: $(ECO_TOP)/final.odb $(ECO_SLICE_VIEWS) $(ECO_TOP)/stamps/abstract
+	$(call run,$(ECO_TOP)/logs/view_$*.log,$(ECO_TOP_VENV) VIEW=lib CORNER=$* $(OPENROAD) flow/common/abstract.tcl)
+
+$(ECO_TOP)/binner.lef: $(ECO_TOP)/final.odb $(ECO_TOP)/stamps/abstract
+	$(call run,$(ECO_TOP)/logs/view_lef.log,$(ECO_TOP_VENV) VIEW=lef CORNER=slow $(OPENROAD) flow/common/abstract.tcl)
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)
 
 # ============================================================================
 # Continuous integration
