@@ -454,6 +454,36 @@ $(ECO_TOP)/binner.lef: $(ECO_TOP)/final.odb $(ECO_TOP)/stamps/abstract
 .PHONY: eco-top-views
 eco-top-views: $(ECO_TOP_VIEWS)
 
+# ----------------------------------------------------------------------------
+# Own checks on the ECO design
+# ----------------------------------------------------------------------------
+
+# The frozen design's checks, run on the ECO slice and the ECO top, each
+# into a folder of its own. They build nothing, and a missing input fails
+# them.
+ECO_SLICE_NETLIST ?= $(ECO_SLICE)/final.v
+ECO_TOP_NETLIST   ?= $(ECO_TOP)/final.v
+
+.PHONY: eco-scan-sim eco-reset-sim eco-flat-timing eco-targets
+
+eco-scan-sim:
+	python3 tests/scan/scan_sim.py --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+	  --work $(ECO)/scan_sim
+
+eco-reset-sim:
+	python3 tests/reset/reset_sim.py --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --work $(ECO)/reset_sim
+
+eco-flat-timing:
+	bash tests/flat/flat_timing.sh --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef --out $(ECO)/flat
+
+eco-targets:
+	python3 tests/targets/targets.py --slice-odb $(ECO_SLICE)/final.odb --top-odb $(ECO_TOP)/final.odb \
+	  --slice-spef $(ECO_SLICE)/final.spef --top-spef $(ECO_TOP)/final.spef \
+	  --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) --views $(ECO_SLICE) \
+	  --out $(ECO)/targets
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
