@@ -258,21 +258,6 @@ $(TOP)/binner.lef: $(TOP)/final.odb $(TOP)/stamps/abstract
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	for level in bin_slice binner; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds  $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v    $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp flow/sdc/$$level.sdc        $(HANDOFF)/$$level/$$level.sdc; \
-	done
-	ls -l $(HANDOFF)/*
-
 # ============================================================================
 # Late ECO: one discard mode per rectangle
 # ============================================================================
@@ -483,6 +468,46 @@ eco-targets:
 	  --slice-spef $(ECO_SLICE)/final.spef --top-spef $(ECO_TOP)/final.spef \
 	  --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) --views $(ECO_SLICE) \
 	  --out $(ECO)/targets
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The frozen design and the ECO design side by side, each level with its
+# GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC, and its routed
+# and final databases. The hand-off is laid anew each time, so that the
+# manifest lists what was delivered and nothing older.
+HANDOFF := $(BUILD)/handoff
+
+HANDOFF_FROZEN := $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/5_route.odb \
+                  $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/5_route.odb
+HANDOFF_ECO    := $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE)/eco_route.odb \
+                  $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+
+# One level's files, by design, level, build folder and databases
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/final.gds  $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v    $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
+	cp $(3)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/
+	cp flow/sdc/$(2).sdc $(HANDOFF)/$(1)/$(2)/$(2).sdc
+	cp $(addprefix $(3)/,$(4)) $(HANDOFF)/$(1)/$(2)/
+endef
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FROZEN) $(HANDOFF_ECO)
+	rm -rf $(HANDOFF)
+	$(call handoff_level,frozen,bin_slice,$(SLICE),final.odb 5_route.odb)
+	$(call handoff_level,frozen,binner,$(TOP),final.odb 5_route.odb)
+	$(call handoff_level,eco,bin_slice,$(ECO_SLICE),final.odb eco_route.odb)
+	$(call handoff_level,eco,binner,$(ECO_TOP),final.odb)
+	cd $(HANDOFF) && find . -type f ! -path ./MANIFEST.sha256 -printf '%P\n' | LC_ALL=C sort | xargs -r -d '\n' sha256sum > MANIFEST.sha256
+	ls -l $(HANDOFF)/*/*
+	bash tests/handoff/check_handoff.sh $(HANDOFF)
+
+handoff-check:
+	bash tests/handoff/check_handoff.sh $(HANDOFF)
 
 # ============================================================================
 # Continuous integration

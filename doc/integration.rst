@@ -9,9 +9,11 @@ Maryport-BIN tile binner: integration notes
 1. Hand-off views
 =================
 
-``make handoff`` builds both levels from their RTL to GDS and copies the views
-of each into ``build/handoff/LEVEL/``. The files are listed in the table
-below.
+``make handoff`` delivers two designs side by side: the frozen design, built
+from its RTL to GDS, in ``build/handoff/frozen/LEVEL/``, and the late ECO's
+(section 4) in ``build/handoff/eco/LEVEL/``. Each level's folder holds the
+files listed in the table below. The frozen folders hold the same files, byte
+for byte, as the hand-off before the ECO, with the two databases added.
 
 .. list-table:: Hand-off files of each level
    :header-rows: 1
@@ -37,6 +39,22 @@ below.
    * - ``LEVEL.sdc``
      - Constraints of both modes, selected by ``SIGNOFF_MODE`` (``func`` or
        ``shift``). Times are in ps and capacitances in fF.
+   * - ``final.odb``, ``5_route.odb`` (frozen)
+     - OpenROAD databases of the final layout and of the detailed route
+   * - ``final.odb``, ``eco_route.odb`` (ECO slice)
+     - OpenROAD databases of the final layout and of the ECO's detailed
+       route of its changed nets
+   * - ``final.odb`` (ECO top)
+     - OpenROAD database of the final layout: the frozen top's, which the
+       top's ECO stage keeps where nothing misses and stops otherwise
+
+``build/handoff/MANIFEST.sha256`` gives the SHA-256 of every file, with
+paths relative to ``build/handoff``, in the format of ``sha256sum``. The
+hand-off is laid anew on every run, and ``make handoff-check`` reads it
+against the manifest: a file changed, missing or not listed fails it.
+
+The ECO slice's SDC is the frozen slice's, and so is the ECO top's. Both
+designs have the same ports.
 
 The timing models are written from an SDC without a driving cell on the
 clock port, because the model would otherwise count that cell into every arc
@@ -90,5 +108,7 @@ A primitive of a state word whose enabled rectangles have both modes takes
 the slice's footprint stage two cycles, so a stream of such primitives runs
 at one every two cycles, the rate of the throughput goal with no margin.
 
-The ECO's layout and views are not built yet, so ``make handoff`` still
-delivers the frozen design only.
+The ECO top's timing models are written from its layout with the ECO
+slice's views, so they carry the slice's new arcs. The ECO's own layouts are
+not finished yet (README, section 2), so its hand-off has been laid only with
+the frozen files standing in for the ECO's.
