@@ -4,8 +4,14 @@
 # ============================================================================
 # Order, so that the cores stay busy without being oversubscribed:
 #   1. the slice to GDS with its views (make, 4 or 8 threads a stage);
-#   2. the slice's sign-off (6 cores) beside the top's build and hand-off;
-#   3. the top's sign-off (8 cores) beside the project's own checks.
+#   2. the slice's sign-off (6 cores) beside the top's build and views;
+#   3. the top's sign-off (8 cores) beside the project's own checks;
+#   4. the ECO slice with its views (make, 4 threads a stage);
+#   5. the ECO slice's release sign-off (6 cores) beside the ECO top and its
+#      views;
+#   6. the ECO top's release sign-off (8 cores) beside the own checks on the
+#      ECO design;
+#   7. the hand-off of both designs, with its manifest.
 # A step whose inputs failed to build is counted as failed, never skipped.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -47,7 +53,7 @@ check build_slice make slice-final slice-abstract
 
 if built build_slice; then
   check bin_slice signoff run -j 6 signoff/bin_slice.toml &
-  check build_top make handoff
+  check build_top make top-final top-views
   wait
 fi
 
@@ -65,13 +71,59 @@ if built build_top; then
 fi
 
 # ============================================================================
+# 4. The ECO slice on the frozen routed slice, with its views
+# ============================================================================
+
+if built build_slice; then
+  check build_eco_slice make eco-slice eco-slice-views
+fi
+
+# ============================================================================
+# 5. The ECO slice's sign-off beside the ECO top
+# ============================================================================
+
+# The ECO top starts from the frozen routed top and reads the ECO slice's
+# views, so it waits for both.
+if built build_eco_slice; then
+  check bin_slice_eco signoff run --release -j 6 signoff/bin_slice_eco.toml &
+  if built build_top; then
+    check build_eco_top make eco-top eco-top-views
+  fi
+  wait
+fi
+
+# ============================================================================
+# 6. The ECO top's sign-off beside the own checks on the ECO design
+# ============================================================================
+
+if built build_eco_top; then
+  check binner_eco signoff run --release -j 8 signoff/binner_eco.toml &
+  check eco_scan_shift   make eco-scan-sim
+  check eco_reset_states make eco-reset-sim
+  check eco_flat_timing  make eco-flat-timing
+  check eco_targets      make eco-targets
+  wait
+fi
+
+# ============================================================================
+# 7. Hand-off of both designs
+# ============================================================================
+
+if built build_top && built build_eco_top; then
+  check handoff make handoff
+fi
+
+# ============================================================================
 # Summary: a check without a result failed
 # ============================================================================
 
 passed=0
 failed=0
 failures=""
-for name in build_slice bin_slice build_top binner scan_shift reset_states flat_timing targets; do
+steps="build_slice bin_slice build_top binner scan_shift reset_states flat_timing targets
+       build_eco_slice bin_slice_eco build_eco_top binner_eco eco_scan_shift eco_reset_states
+       eco_flat_timing eco_targets handoff"
+for name in $steps; do
   if built "$name"; then
     passed=$((passed + 1))
   else
