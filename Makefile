@@ -463,11 +463,31 @@ eco-flat-timing:
 	bash tests/flat/flat_timing.sh --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
 	  --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef --out $(ECO)/flat
 
+ECO_TARGETS_INPUTS := --slice-odb $(ECO_SLICE)/final.odb --top-odb $(ECO_TOP)/final.odb \
+                      --slice-spef $(ECO_SLICE)/final.spef --top-spef $(ECO_TOP)/final.spef \
+                      --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+                      --views $(ECO_SLICE)
+
 eco-targets:
-	python3 tests/targets/targets.py --slice-odb $(ECO_SLICE)/final.odb --top-odb $(ECO_TOP)/final.odb \
-	  --slice-spef $(ECO_SLICE)/final.spef --top-spef $(ECO_TOP)/final.spef \
-	  --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) --views $(ECO_SLICE) \
-	  --out $(ECO)/targets
+	python3 tests/targets/targets.py $(ECO_TARGETS_INPUTS) --out $(ECO)/targets
+
+# The same checks on damaged copies of the ECO design's inputs, which each
+# must fail. The targets' self-test judges the figures of the last
+# 'make eco-targets' again.
+.PHONY: eco-scan-sim-broken eco-reset-sim-broken eco-flat-timing-self-test eco-targets-self-test
+
+eco-scan-sim-broken:
+	tests/scan/broken_inputs.sh $(ECO_SLICE_NETLIST) $(ECO)/scan_sim_broken
+
+eco-reset-sim-broken:
+	tests/reset/broken_input.sh $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) $(ECO)/reset_sim_broken
+
+eco-flat-timing-self-test:
+	bash tests/flat/self_test.sh --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef --out $(ECO)/flat_self_test
+
+eco-targets-self-test:
+	bash tests/targets/self_test.sh $(ECO_TARGETS_INPUTS) --out $(ECO)/targets
 
 # ============================================================================
 # Hand-off
