@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 handoff=${1:-build/handoff}
 manifest=$handoff/MANIFEST.sha256
 
-# Folder, level, and the databases delivered beside the level's views
+# Design, level and the databases delivered beside the level's views
 folders=(
   "frozen bin_slice final.odb 5_route.odb"
   "frozen binner    final.odb 5_route.odb"
