@@ -255,20 +255,8 @@ $(TOP)/binner_%.lib: $(TOP)/final.odb $(TOP)/stamps/abstract
 $(TOP)/binner.lef: $(TOP)/final.odb $(TOP)/stamps/abstract
 	$(call run,$(TOP)/logs/view_lef.log,$(TOP_ENV) VIEW=lef CORNER=slow STAGE=final VIEW_DIR=$(TOP) $(OPENROAD) flow/common/abstract.tcl)
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	for level in bin_slice binner; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds  $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v    $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp flow/sdc/$$level.sdc        $(HANDOFF)/$$level/$$level.sdc; \
-	done
-	ls -l $(HANDOFF)/*
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
 
 # ============================================================================
 # Late ECO: one discard mode per rectangle
@@ -435,6 +423,118 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds
 .PHONY: eco-slice-views eco-top
 eco-slice-views: $(ECO_SLICE_VIEWS)
 eco-top:         $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# ECO top views
+# ----------------------------------------------------------------------------
+
+# The ECO top's abstract and timing views, written as the frozen top's are,
+# one corner a session. Its timing model reads the ECO slice's views, so
+# that the newly read state pins carry their arcs up to the top.
+ECO_TOP_VIEWS := $(ECO_TOP)/binner.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/binner_$(corner).lib)
+ECO_TOP_VENV  := LEVEL=binner BUILD_DIR=$(ECO_TOP) BLOCK_VIEWS=$(ECO_SLICE) STAGE=final VIEW_DIR=$(ECO_TOP)
+
+$(ECO_TOP)/stamps/abstract: FORCE $(COMMON_TCL) flow/common/abstract.tcl flow/sdc/binner.sdc
+	$(stamp)
+
+$(ECO_TOP)/binner_%.lib: $(ECO_TOP)/final.odb $(ECO_SLICE_VIEWS) $(ECO_TOP)/stamps/abstract
+	$(call run,$(ECO_TOP)/logs/view_$*.log,$(ECO_TOP_VENV) VIEW=lib CORNER=$* $(OPENROAD) flow/common/abstract.tcl)
+
+$(ECO_TOP)/binner.lef: $(ECO_TOP)/final.odb $(ECO_TOP)/stamps/abstract
+	$(call run,$(ECO_TOP)/logs/view_lef.log,$(ECO_TOP_VENV) VIEW=lef CORNER=slow $(OPENROAD) flow/common/abstract.tcl)
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO design
+# ----------------------------------------------------------------------------
+
+# The frozen design's checks, run on the ECO slice and the ECO top, each
+# into a folder of its own. They build nothing, and a missing input fails
+# them.
+ECO_SLICE_NETLIST ?= $(ECO_SLICE)/final.v
+ECO_TOP_NETLIST   ?= $(ECO_TOP)/final.v
+
+.PHONY: eco-scan-sim eco-reset-sim eco-flat-timing eco-targets
+
+eco-scan-sim:
+	python3 tests/scan/scan_sim.py --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+	  --work $(ECO)/scan_sim
+
+eco-reset-sim:
+	python3 tests/reset/reset_sim.py --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --work $(ECO)/reset_sim
+
+eco-flat-timing:
+	bash tests/flat/flat_timing.sh --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef --out $(ECO)/flat
+
+ECO_TARGETS_INPUTS := --slice-odb $(ECO_SLICE)/final.odb --top-odb $(ECO_TOP)/final.odb \
+                      --slice-spef $(ECO_SLICE)/final.spef --top-spef $(ECO_TOP)/final.spef \
+                      --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+                      --views $(ECO_SLICE)
+
+eco-targets:
+	python3 tests/targets/targets.py $(ECO_TARGETS_INPUTS) --out $(ECO)/targets
+
+# The same checks on damaged copies of the ECO design's inputs, which each
+# must fail. The targets' self-test judges the figures of the last
+# 'make eco-targets' again.
+.PHONY: eco-scan-sim-broken eco-reset-sim-broken eco-flat-timing-self-test eco-targets-self-test
+
+eco-scan-sim-broken:
+	tests/scan/broken_inputs.sh $(ECO_SLICE_NETLIST) $(ECO)/scan_sim_broken
+
+eco-reset-sim-broken:
+	tests/reset/broken_input.sh $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) $(ECO)/reset_sim_broken
+
+eco-flat-timing-self-test:
+	bash tests/flat/self_test.sh --top-netlist $(ECO_TOP_NETLIST) --slice-netlist $(ECO_SLICE_NETLIST) \
+	  --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef --out $(ECO)/flat_self_test
+
+eco-targets-self-test:
+	bash tests/targets/self_test.sh $(ECO_TARGETS_INPUTS) --out $(ECO)/targets
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The frozen design and the ECO design side by side, each level with its
+# GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC, and its routed
+# and final databases. The hand-off is laid anew each time, so that the
+# manifest lists what was delivered and nothing older.
+HANDOFF := $(BUILD)/handoff
+
+HANDOFF_FROZEN := $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/5_route.odb \
+                  $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/5_route.odb
+HANDOFF_ECO    := $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE)/eco_route.odb \
+                  $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
+
+# One level's files, by design, level, build folder and databases
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/final.gds  $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v    $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef
+	cp $(3)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/
+	cp flow/sdc/$(2).sdc $(HANDOFF)/$(1)/$(2)/$(2).sdc
+	cp $(addprefix $(3)/,$(4)) $(HANDOFF)/$(1)/$(2)/
+endef
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FROZEN) $(HANDOFF_ECO)
+	rm -rf $(HANDOFF)
+	$(call handoff_level,frozen,bin_slice,$(SLICE),final.odb 5_route.odb)
+	$(call handoff_level,frozen,binner,$(TOP),final.odb 5_route.odb)
+	$(call handoff_level,eco,bin_slice,$(ECO_SLICE),final.odb eco_route.odb)
+	$(call handoff_level,eco,binner,$(ECO_TOP),final.odb)
+	cd $(HANDOFF) && find . -type f ! -path ./MANIFEST.sha256 -printf '%P\n' | LC_ALL=C sort | xargs -r -d '\n' sha256sum > MANIFEST.sha256
+	ls -l $(HANDOFF)/*/*
+	bash tests/handoff/check_handoff.sh $(HANDOFF)
+
+handoff-check:
+	bash tests/handoff/check_handoff.sh $(HANDOFF)
 
 # ============================================================================
 # Continuous integration
