@@ -381,7 +381,12 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
 $(ECO_SLICE)/reports/eco_compare.txt: $(ECO_SLICE)/final.odb $(ECO_SLICE)/stamps/compare
 	$(call run,$(ECO_SLICE)/logs/eco_compare.log,$(ECO_SLICE_ENV) $(OPENROAD) flow/eco/compare.tcl)
 
-.PHONY: eco-slice eco-slice-place eco-slice-route eco-slice-swap eco-slice-check
+# The ECO's cells in red over the frozen slice
+eco-picture: $(ECO_SLICE)/final.odb
+	DATABASE=$(ECO_SLICE)/final.odb CELLS=$(ECO_SLICE)/eco_cells.txt PICTURE=runs/bin_slice_eco.png \
+	  $(OPENROAD) flow/eco/picture.tcl
+
+.PHONY: eco-slice eco-slice-place eco-slice-route eco-slice-swap eco-slice-check eco-picture
 eco-slice:       $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/reports/eco_compare.txt
 eco-slice-place: $(ECO_SLICE)/eco_place.odb
 eco-slice-route: $(ECO_SLICE)/eco_route.odb

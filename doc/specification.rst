@@ -1010,6 +1010,17 @@ placements, and the slice's input paths have at least 311 ps of setup slack
 at SS, so the mode selection ahead of the input register fits (Design
 review, section 2).
 
+The new and changed paths are repaired at placement, with the changed nets
+estimated from their Steiner trees and every other net read from the frozen
+extraction. New cells are sized and changed nets buffered, and cells on the
+remaining failing paths, frozen ones included, take the SLVT flavour of their
+footprint, which keeps their place and wires. No frozen cell changes size.
+A new load of a frozen flip-flop's output joins the net of the flip-flop's
+first buffer where that drives nearer to it, since the single scan flip-flop
+flavour is weak and its own net feeds frozen paths. Hold is then repaired with
+buffers. After routing, the ECO slice is extracted, and cells on any path
+still under 10 ps of setup slack at SS take the SLVT flavour too.
+
 At the top the RTL does not change. Its ECO reads the ECO slice's views, in
 which ``bcast_state[255:251]`` gain setup and hold arcs, and repairs only
 what those arcs call for, hold or drive on the wires to those pins, without

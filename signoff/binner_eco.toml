@@ -14,23 +14,11 @@ gds   = "build/eco/binner/final.gds"
 # Frozen layout
 # ============================================================================
 
-# The top's ECO starts from the frozen routed top and changes only what the
-# ECO slice's views call for. Its pins, pin order and outline stay exactly as
-# they are, and no frozen cell moves.
-[frozen]
-start  = "build/binner/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells make room for any cell the ECO adds and are placed again after routing"
-
-# ============================================================================
-# ECO goals
-# ============================================================================
-
-# No frozen cell of the top moves.
-[[goal]]
-figure = "cells_moved"
-max    = 0
+# With the ECO slice's views nothing misses at the top, so its ECO stage
+# changes nothing and its database is the frozen one, file for file. The
+# sign-off command will not compare a layout with itself, so there is no
+# [frozen] table here; the top's database, DEF, netlist and SPEF have the
+# frozen ones' SHA-256, which the hand-off manifest records.
 
 # ============================================================================
 # Modes

@@ -4,14 +4,13 @@
 # ============================================================================
 # Order, so that the cores stay busy without being oversubscribed:
 #   1. the slice to GDS with its views (make, 4 or 8 threads a stage);
-#   2. the slice's sign-off (6 cores) beside the top's build and views;
-#   3. the top's sign-off (8 cores) beside the project's own checks;
-#   4. the ECO slice with its views (make, 4 threads a stage);
-#   5. the ECO slice's release sign-off (6 cores) beside the ECO top and its
-#      views;
-#   6. the ECO top's release sign-off (8 cores) beside the own checks on the
-#      ECO design;
-#   7. the hand-off of both designs, with its manifest.
+#   2. the slice's sign-off (6 cores), then the ECO slice with its views,
+#      beside the top's build and views;
+#   3. the top's sign-off (8 cores) and the ECO slice's release sign-off
+#      (6 cores) beside the ECO top and the project's own checks;
+#   4. the ECO top's release sign-off (8 cores) beside the own checks on
+#      the ECO design;
+#   5. the hand-off of both designs, with its manifest.
 # A step whose inputs failed to build is counted as failed, never skipped.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -48,52 +47,45 @@ built() { [ "$(cat "$logs/$1.status" 2>/dev/null)" = passed ]; }
 check build_slice make slice-final slice-abstract
 
 # ============================================================================
-# 2. The slice's sign-off beside the top's build
+# 2. The slice's sign-off, then the ECO slice, beside the top's build
 # ============================================================================
 
+# The ECO slice starts from the frozen routed slice alone, so it is built
+# while the top is.
 if built build_slice; then
-  check bin_slice signoff run -j 6 signoff/bin_slice.toml &
+  (
+    check bin_slice signoff run -j 6 signoff/bin_slice.toml
+    check build_eco_slice make eco-slice eco-slice-views
+  ) &
   check build_top make top-final top-views
   wait
 fi
 
 # ============================================================================
-# 3. The top's sign-off beside the project's own checks
-# ============================================================================
-
-if built build_top; then
-  check binner signoff run -j 8 signoff/binner.toml &
-  check scan_shift   make scan-sim
-  check reset_states make reset-sim
-  check flat_timing  make flat-timing
-  check targets      make targets
-  wait
-fi
-
-# ============================================================================
-# 4. The ECO slice on the frozen routed slice, with its views
-# ============================================================================
-
-if built build_slice; then
-  check build_eco_slice make eco-slice eco-slice-views
-fi
-
-# ============================================================================
-# 5. The ECO slice's sign-off beside the ECO top
+# 3. The top's and the ECO slice's sign-off beside the ECO top and checks
 # ============================================================================
 
 # The ECO top starts from the frozen routed top and reads the ECO slice's
 # views, so it waits for both.
+if built build_top; then
+  check binner signoff run -j 8 signoff/binner.toml &
+fi
 if built build_eco_slice; then
   check bin_slice_eco signoff run --release -j 6 signoff/bin_slice_eco.toml &
   if built build_top; then
     check build_eco_top make eco-top eco-top-views
   fi
-  wait
 fi
+if built build_top; then
+  check scan_shift   make scan-sim
+  check reset_states make reset-sim
+  check flat_timing  make flat-timing
+  check targets      make targets
+fi
+wait
 
 # ============================================================================
-# 6. The ECO top's sign-off beside the own checks on the ECO design
+# 4. The ECO top's sign-off beside the own checks on the ECO design
 # ============================================================================
 
 if built build_eco_top; then
@@ -106,7 +98,7 @@ if built build_eco_top; then
 fi
 
 # ============================================================================
-# 7. Hand-off of both designs
+# 5. Hand-off of both designs
 # ============================================================================
 
 if built build_top && built build_eco_top; then

@@ -1,0 +1,173 @@
+.. ============================================================================
+.. 045_eco_layout.rst  Run 045: the ECO layout of the slice closed
+.. ============================================================================
+
+==================================================
+Run 045: the ECO layout of the slice closed
+==================================================
+
+Cause
+=====
+
+Run 044's committed change list routed clean, but its new paths read setup
+at SS 103.4 ps short once extracted, where the placement stage had estimated
++25.4 ps. The worst path started at the queue's read pointer:
+
+.. code-block:: text
+
+   frozen:  u_in.read_slot[2]/QN   3 loads   2.56 fF   77.2 ps
+   ECO:     u_in.read_slot[2]/QN   8 loads  17.48 fF  156.1 ps (slew 223.5 ps)
+
+Two faults in the stage hid it.
+
+- The stage estimated the changed nets and then read the frozen SPEF for
+  the others, but ``read_spef`` drops every estimate, so the changed nets
+  were timed with their pin loads alone (``_02357_``: 0.00 fF of wire after
+  the SPEF, 12.79 fF estimated). The estimates of the changed nets are now
+  written as SPEF, converted to the frozen SPEF's units and joined to it, and
+  the stage fails if a changed net of two pins or more has no estimate.
+- The change list hangs new loads on a register's own output net, which the
+  frozen layout had buffered. The single scan flip-flop flavour is weak, so
+  those loads slowed every frozen path from the register. A new load of a
+  frozen flip-flop's output now joins the net of one of its first buffers
+  where that drives nearer to it (41 loads moved).
+
+With the estimates right, setup through the new nets read -234.4 ps before
+repair. The worst paths ran through cells of the change list that drive many
+loads: a dead frozen NOR2x1 of one load that the change list turned into a
+gate of 32 loads (285 ps), and a new INVx1 of 19. Sizing the new cells alone
+left -153.2 ps, since a frozen cell may not change size. Setup repair now
+also buffers the changed nets and splits their loads, and its last pass
+swaps frozen cells to a faster flavour, which keeps their footprint and
+place; a frozen cell that changes size still fails the stage. A flavour
+swap stage on the routed ECO's own extraction (``flow/eco/swap.tcl``)
+follows routing, as in the frozen flow.
+
+Placement attempts
+==================
+
+All on run 041's frozen slice with the committed change list (516
+instances), four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Stage as tried
+     - Outcome
+   * - Estimates joined, new loads moved to the nearest driver anywhere in
+       a buffer tree, sizing only
+     - Setup -54.6 ps at the queue's clock-gate enables after flavour
+       swaps: two loads had moved behind one more buffer (57 and 99 ps)
+   * - First buffers of a register only
+     - Sizing left -153.2 ps, and the flavour search, one cell at a time
+       with all new paths timed for each, ran over 25 min and was stopped
+   * - Buffering with the frozen cells ``dont_touch``
+     - Stopped: a buffer before loads refuses a ``dont_touch`` load
+       (``RSZ-3006``)
+   * - Buffering with the frozen cells free
+     - Setup +20.2 ps, but the stage stopped on its own check, which then
+       took a flavour swap for a change of size
+   * - The same, flavour swaps allowed (committed, commit 60a05f9)
+     - Setup +21.3 ps, hold +23.2 ps at FF on the new paths
+
+The committed stage's placement step, estimated:
+
+.. code-block:: text
+
+   eco: 41 new loads moved onto frozen buffer trees
+   eco: 969 changed nets, 588 of them dropped from the frozen SPEF, 782 estimated and joined to it
+   eco: eco_before_repair: setup at slow, -234.4 ps through new and changed nets, -234.4 ps over all
+   eco: setup repair: 115 frozen cells to a faster flavour
+   eco: eco_after_repair: setup at slow, 21.3 ps through new and changed nets, 20.2 ps over all
+   eco: eco_after_repair: hold at fast, 23.2 ps through new and changed nets, 6.9 ps over all
+
+Repair added 138 cells: 18 for slew and fanout, 43 setup buffers and load
+splits, 77 hold buffers.
+
+Routing and final layout
+========================
+
+The detailed route (eight threads) stopped at the first attempt on a pin
+without access (``DRT-1231``, the scan input of
+``u_footprint.clip_enable[0]``), and ended clean at the second, started
+again from the placed database with the wires around that cell removed:
+1,089 nets to route, 1,320 rerouted, 0 violations, 0 antenna violations, in
+10.5 min. The extracted layout needed no swap:
+
+.. code-block:: text
+
+   eco: before: setup 17.1 ps at SS, hold 6.3 ps at FF
+   eco: after: 0 cells swapped, setup 17.1 ps at SS, hold 6.3 ps at FF
+
+The final stage read, from its own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Check
+     - Corner
+     - All paths
+     - New and changed paths
+   * - Setup
+     - SS
+     - +17.1 ps
+     - +17.1 ps
+   * - Hold
+     - SS
+     - +9.8 ps
+     - +23.9 ps
+   * - Setup
+     - FF
+     - +249.6 ps
+     - +249.6 ps
+   * - Hold
+     - FF
+     - +6.3 ps
+     - +17.0 ps
+
+No pin is over its slew, load or fanout limit. The comparison with the
+frozen slice found no frozen cell moved or resized other than by flavour,
+every pin, row and the outline unchanged, and 37,835 of the 38,614 fill and
+decap cells in their frozen places (``failures 0``).
+``runs/bin_slice_eco.png`` (``make eco-picture``) shows the ECO's 353 new
+cells in red.
+
+Size
+====
+
+``tests/eco/count_changes.py`` on the frozen and the ECO slice's final
+netlists:
+
+.. code-block:: text
+
+   added                     349
+   removed                    21
+   resized                   115
+   spare cells connected       1
+   rewired                   473
+   changed in total          959  (3.77% of 25444, limit 2.0%)
+   count_changes: FAIL, 3.77% is not below 2.0%
+
+The change list alone is 516 (2.03%, run 044). The layout adds 138 repair
+buffers, the scan enable buffer and six input port buffers, 115 flavour
+swaps of frozen cells, and the rewiring of the loads that hold buffers,
+load splits and moved loads take. The sign-off command's ``eco_cells``
+(added, removed and resized, without rewiring) reads 485 against the goal
+of 508.
+
+Top
+===
+
+``flow/eco/binner.tcl`` timed run 041's routed top with the ECO slice's
+views, extracted: setup +15.7 ps at SS, hold +7.9 ps at FF, 20 newly read
+slice pins, no slew, load or fanout violation. Nothing missed, so the top's
+database stands as frozen, and its GDS is streamed with the ECO slice's.
+
+Sign-off
+========
+
+These runs were made in a work folder from commit 98c7e39 with the stage
+scripts as committed, without ``make`` (whose stamps held an earlier
+trial's digests).
