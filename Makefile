@@ -308,7 +308,7 @@ $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/synth
 # its size against 2% of the frozen slice's instances
 FROZEN_SLICE ?= $(abspath $(SLICE))/final.v
 
-.PHONY: eco-slice-synth eco-slice-patch eco-count eco-self-test
+.PHONY: eco-slice-synth eco-slice-patch eco-count eco-count-layout eco-self-test
 eco-slice-synth: $(ECO_SLICE)/1_synth.v
 
 $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/1_synth.v $(FROZEN_SLICE) flow/eco/netlist_patch.py
@@ -319,6 +319,11 @@ eco-slice-patch: $(ECO_SLICE)/patch.tcl
 
 eco-count:
 	python3 tests/eco/count_changes.py $(FROZEN_SLICE) $(ECO_SLICE)/patched.v
+
+# The whole layout ECO: the change list with the layout stage's buffers,
+# flavour swaps and rewiring
+eco-count-layout:
+	python3 tests/eco/count_changes.py $(FROZEN_SLICE) $(ECO_SLICE)/final.v
 
 eco-self-test: $(ECO_SLICE)/1_synth.v
 	FROZEN=$(FROZEN_SLICE) NEW=$(ECO_SLICE)/1_synth.v bash tests/eco/self_test.sh $(ECO)/self_test

@@ -69,6 +69,44 @@ at 10 ns. Port budgets count from the mean clock arrival at the port
 registers, so the chip's tree must arrive at ``clk`` with the latency that
 the top's model states.
 
+The slice's ports are budgeted against the mean clock arrival at the
+slice's registers, as listed in the table below. The slice's SDC sets the
+same figures. Flat timing of both levels times the paths across them in all
+four placements.
+
+.. list-table:: Slice port budgets outside the slice
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Edge
+     - ``func`` max
+     - ``shift`` max
+   * - ``rst_n``, ``bcast_*`` inputs (``bcast_state[255:0]`` included),
+       ``cfg_*``
+     - South
+     - 450 ps
+     - 5,000 ps
+   * - ``bcast_credit``
+     - South
+     - 450 ps
+     - 5,000 ps
+   * - ``drain_ready``
+     - North
+     - 450 ps
+     - 5,000 ps
+   * - ``drain_valid``, ``drain_last``, ``drain_tile*``, ``drain_mask*``
+     - North
+     - 450 ps
+     - 5,000 ps
+   * - ``scan_in*``, ``scan_out*``
+     - South
+     - 450 ps
+     - 5,000 ps
+
+Every minimum is 0 ps. Each input is driven by a ``BUFx2`` and each output
+sees 4 fF.
+
 The top's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch for
 each rail. The sign-off feeds them from bumps on a 50 um array for each rail
 with 16 um pads, the VSS array offset by 25 um in both directions
@@ -109,6 +147,18 @@ the slice's footprint stage two cycles, so a stream of such primitives runs
 at one every two cycles, the rate of the throughput goal with no margin.
 
 The ECO top's timing models are written from its layout with the ECO
-slice's views, so they carry the slice's new arcs. The ECO's own layouts are
-not finished yet (README, section 2), so its hand-off has been laid only with
-the frozen files standing in for the ECO's.
+slice's views, so they carry the slice's new arcs. The ECO top's layout is
+the frozen top's, file for file, since nothing missed at the top with the
+ECO slice's views; only its GDS differs, streamed with the ECO slice's. A
+chip that holds the frozen top can take the ECO slice's GDS, LEF and views
+in place of the frozen slice's, and keep the rest.
+
+The ECO slice differs from the frozen one in these respects, each measured on
+run 045's layout:
+
+- 353 new cells and 21 removed, no frozen cell moved or resized other than
+  by flavour, and 115 frozen cells in the SLVT flavour that were not;
+- 27 new scan flip-flops, so the eight chains hold 546 or 547 flip-flops
+  each in place of 542 or 543;
+- setup at SS +17.1 ps and hold at FF +6.3 ps inside the slice, and at the
+  top +15.7 ps and +7.9 ps with the ECO slice's views.

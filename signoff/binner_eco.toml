@@ -62,15 +62,17 @@ load_ff = 4.0
 # ============================================================================
 
 # The slice's views, as its own flow writes them. An early run may point
-# slice_views at views of an unfinished slice (-D slice_views=FOLDER).
+# slice_views at views of an unfinished slice (-D slice_views=FOLDER). The
+# ECO slice's own run is not under the macro's name, so its report is named.
 [vars]
 slice_views = "build/eco/bin_slice"
 
 [[macro]]
-name = "bin_slice"
-lef  = "$slice_views/bin_slice.lef"
-gds  = "build/eco/bin_slice/final.gds"
-lib  = { slow = "$slice_views/bin_slice_slow.lib", typical = "$slice_views/bin_slice_typical.lib", fast = "$slice_views/bin_slice_fast.lib" }
+name   = "bin_slice"
+lef    = "$slice_views/bin_slice.lef"
+gds    = "build/eco/bin_slice/final.gds"
+report = "build/signoff/bin_slice_eco/report.json"
+lib    = { slow = "$slice_views/bin_slice_slow.lib", typical = "$slice_views/bin_slice_typical.lib", fast = "$slice_views/bin_slice_fast.lib" }
 
 # The kit's model of fakeram7_64x256 is an empty stub, and its others OR each
 # write into the old word, so all three use the project's own.
