@@ -1033,9 +1033,11 @@ An instance is a standard cell or macro other than a fill, decap or tap cell
 (the slice has 25,444 at freeze), and the ECO's limit of 2% is 508 instances
 added, removed, resized, spare cells connected and cells rewired together.
 The change that ``flow/eco/netlist_patch.py`` finds and proves for this RTL
-adds 208, removes 21 and rewires 287 instances: 516, 2.03% (run 044), before
-the layout stage adds its hold buffers and scan connections. The target is
-missed by 8 instances. Three RTL forms were tried (in place, two passes with
+adds 208, removes 21 and rewires 287 instances: 516, 2.03% (run 044). The
+layout stage then adds 138 repair buffers and seven port and scan-enable
+buffers, swaps 115 frozen cells to a faster flavour and rewires the loads
+that these take, so that the ECO slice differs from the frozen one in 959
+instances, 3.77% (run 045). The target is missed. Three RTL forms were tried (in place, two passes with
 enables, two passes with clock gates and a two-cycle tile test), and the
 best stays listed as open with its cause: the keep logic of the tile test,
 for which the frozen netlist has no net of one rectangle's hit, and the load

@@ -93,7 +93,10 @@ without access (``DRT-1231``, the scan input of
 ``u_footprint.clip_enable[0]``), and ended clean at the second, started
 again from the placed database with the wires around that cell removed:
 1,089 nets to route, 1,320 rerouted, 0 violations, 0 antenna violations, in
-10.5 min. The extracted layout needed no swap:
+10.5 min. The 1,320 are more than the 969 changed nets: the wires of 145
+nets around the cell without access were removed for the second attempt,
+and the router moves neighbouring wires where it needs their tracks. The
+extracted layout needed no swap:
 
 .. code-block:: text
 
@@ -165,9 +168,71 @@ views, extracted: setup +15.7 ps at SS, hold +7.9 ps at FF, 20 newly read
 slice pins, no slew, load or fanout violation. Nothing missed, so the top's
 database stands as frozen, and its GDS is streamed with the ECO slice's.
 
+Own checks on the ECO design
+============================
+
+``make eco-scan-sim``, ``eco-reset-sim``, ``eco-flat-timing`` and
+``eco-targets`` on the ECO slice and the ECO top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Check
+     - Result
+     - Frozen (run 041)
+   * - Scan shift
+     - 8 slice chains (546 flip-flops, one of 547) and 40 top chains, all
+       pass
+     - chains of 542 and 543
+   * - Four-state reset
+     - every control output known, pass
+     - pass
+   * - Flat timing, extracted
+     - setup +15.7 ps (func, SS), hold +7.9 ps (FF), no pin over its slew
+       or load limit, none unconstrained or unannotated
+     - the same
+   * - Slice utilization
+     - 54.0%
+     - 53.7%
+   * - SLVT share, slice and top
+     - 3.1% and 2.8%
+     - 2.5% and 2.8%
+   * - Slice trees against the top's, flat
+     - +26.3 ps (SS), +23.7 ps (FF)
+     - +23.4 and +21.8 ps
+
 Sign-off
 ========
 
+The sign-off command on the ECO slice gave ``SIGNOFF PASS`` (28 passed,
+``--record``), and again with ``--release`` (29 passed, the record compared):
+setup +17.1 ps, hold +5.2 ps, ``eco_cells`` 485 against the goal of 508, no
+frozen cell moved, 21 removed as the configuration lists. Its first run
+failed the frozen check on the removed cells, which the configuration now
+names, and on the old exception for fill cells, which the check does not
+count.
+
+The ECO top's first run failed two checks. The frozen check refused to
+compare the top's layout with itself, so the configuration has no
+``[frozen]`` table (the database is the frozen one, byte for byte). The
+levels check found no run of the slice's own, since the ECO slice's run is
+not under the macro's name; the configuration now names its report.
+Run again with both, the ECO top gave ``SIGNOFF PASS`` (28 passed,
+``--record``): setup +15.4 ps, hold +6.0 ps, power 158.7 mW with the four
+slices, as for the frozen top. The first run's record row had 39.2 mW, the
+top alone, since its levels check had found no slice run to take the
+slices' power from; the second run's row replaces it.
+
 These runs were made in a work folder from commit 98c7e39 with the stage
-scripts as committed, without ``make`` (whose stamps held an earlier
-trial's digests).
+scripts as committed, and without ``make``, whose stamps held an earlier
+trial's digests. The databases' SHA-256:
+
+.. code-block:: text
+
+   67515e521415e74c6a02a4f132fb2ab068ffbb38ebda2b6c4e1c90931a83afea  ECO slice final.odb (= eco_route.odb)
+   053e8fe850b55f0a099d9620f4a5d355237483c2b3c525110b03c3b449c7e152  ECO slice final.gds
+   11f7e550b88f05ba26d8a84e7d113ce1d9213a4685a4d1c72c1731adc8303caf  ECO top final.gds
+
+DRC ran, as in every sign-off run, on a sample of windows (36 of the
+slice's 136); other draws of the ECO area were not run.

@@ -65,7 +65,7 @@ binner_eco,exceptions,8
 binner_eco,hold_slack_ns,0.005961
 binner_eco,max_delays_ns,10.943
 binner_eco,period_ns,0.943
-binner_eco,power_mw,39.1555
+binner_eco,power_mw,158.749
 binner_eco,setup_slack_ns,0.015404
 binner_eco,synth_cells,31259
 binner_eco,timed_endpoints,33854

@@ -935,6 +935,32 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 045
+     - 2026-12-27
+     - 98c7e39
+     - 211ecd1 + ECO
+     - bin_slice
+     - ECO on run 041's slice, sign-off: PASS
+     - +17.1
+     - 0
+     - +5.2
+     -
+     - 0
+     - 3,634
+     - 25,768
+   * - 045
+     - 2026-12-27
+     - 98c7e39
+     - 211ecd1 + ECO
+     - binner
+     - run 041's top with the ECO slice's views, sign-off: PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -1002,3 +1028,5 @@ of cells.
      - 043_frozen_rebuild.rst
    * - 044
      - 044_eco_netlist_change.rst
+   * - 045
+     - 045_eco_layout.rst
