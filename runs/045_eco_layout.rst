@@ -235,4 +235,8 @@ trial's digests. The databases' SHA-256:
    11f7e550b88f05ba26d8a84e7d113ce1d9213a4685a4d1c72c1731adc8303caf  ECO top final.gds
 
 DRC ran, as in every sign-off run, on a sample of windows (36 of the
-slice's 136); other draws of the ECO area were not run.
+slice's 136). Three more draws of the ECO slice (``--only drc --seed 2``, 3
+and 4) passed too; with the first they read 72 distinct windows
+(``flow/common/drc_windows.py``), none with a violation. By the extent of
+the window layouts, 352 of the 353 new cells lie inside a window that was
+read; the other 64 windows were not checked by the command.
