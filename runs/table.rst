@@ -961,6 +961,58 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 046
+     - 2026-12-27
+     - 64bba1b
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout: frozen slice, PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 046
+     - 2026-12-27
+     - 64bba1b
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout: frozen top, PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
+   * - 046
+     - 2026-12-27
+     - 64bba1b
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout: ECO slice, --release PASS
+     - +17.1
+     - 0
+     - +5.2
+     -
+     - 0
+     - 3,634
+     - 25,768
+   * - 046
+     - 2026-12-27
+     - 64bba1b
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout: ECO top, --release PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -1030,3 +1082,5 @@ of cells.
      - 044_eco_netlist_change.rst
    * - 045
      - 045_eco_layout.rst
+   * - 046
+     - 046_release.rst
