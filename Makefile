@@ -308,7 +308,7 @@ $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/synth
 # its size against 2% of the frozen slice's instances
 FROZEN_SLICE ?= $(abspath $(SLICE))/final.v
 
-.PHONY: eco-slice-synth eco-slice-patch eco-count eco-count-layout eco-self-test
+.PHONY: eco-slice-synth eco-slice-patch eco-count eco-count-layout eco-breakdown eco-self-test
 eco-slice-synth: $(ECO_SLICE)/1_synth.v
 
 $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/1_synth.v $(FROZEN_SLICE) flow/eco/netlist_patch.py
@@ -324,6 +324,15 @@ eco-count:
 # flavour swaps and rewiring
 eco-count-layout:
 	python3 tests/eco/count_changes.py $(FROZEN_SLICE) $(ECO_SLICE)/final.v
+
+# The layout's changes beyond the change list by cause, and the placement
+# stage's estimate against extraction on the new paths. Its two timing runs
+# take two threads each.
+ECO_BREAKDOWN ?= $(ECO_SLICE)/reports/eco_breakdown.txt
+
+eco-breakdown:
+	python3 flow/eco/breakdown.py --eco $(ECO_SLICE) --frozen $(FROZEN_SLICE) --out $(ECO_BREAKDOWN) \
+	  --threads 2
 
 eco-self-test: $(ECO_SLICE)/1_synth.v
 	FROZEN=$(FROZEN_SLICE) NEW=$(ECO_SLICE)/1_synth.v bash tests/eco/self_test.sh $(ECO)/self_test
