@@ -183,7 +183,8 @@ requirements, the specification and the RTL patch, to a reviewer who had no
 part in it, who worked concrete cases through it and measured some of them
 on the frozen layout. Findings E1 to E3 are serious, E4 to E7 minor. Each
 fix is in the specification or in ``eco/``. Where the last column names a
-run of the ECO's sign-off, that run has not been made yet.
+run of the ECO's sign-off without its verdict, that run has not been made
+yet.
 
 The findings are listed in the table below.
 
@@ -224,8 +225,14 @@ The findings are listed in the table below.
        that pins and outline stay as frozen.
      - serious
      - A ``[frozen]`` table and the ECO's goals in both configurations, and
-       the project's own count of changed instances against 2%.
-     - The ECO's sign-off at both levels; the count in its run record
+       the project's own count of changed instances against 2%. The top's
+       table starts from the frozen top's DEF, since its database is the
+       frozen one byte for byte.
+     - The ECO's sign-off at both levels: the slice's in run 045
+       (``SIGNOFF PASS``, also with ``--release``), the top's with
+       ``--release`` on release 1.0's build
+       (``SIGNOFF PASS binner_eco: 31 passed``, no cell added, removed,
+       resized or moved); the count in its run record
    * - E4
      - The size estimate left out the scan inputs of the chain successors,
        the hold buffers of the new flip-flops and the frozen keep logic that

@@ -15,10 +15,22 @@ gds   = "build/eco/binner/final.gds"
 # ============================================================================
 
 # With the ECO slice's views nothing misses at the top, so its ECO stage
-# changes nothing and its database is the frozen one, file for file. The
-# sign-off command will not compare a layout with itself, so there is no
-# [frozen] table here; the top's database, DEF, netlist and SPEF have the
-# frozen ones' SHA-256, which the hand-off manifest records.
+# changes nothing. The database is the frozen one byte for byte, and the
+# command will not compare a file with itself, so the start is the frozen
+# top's DEF. Its pins, pin order and outline stay as they are, and no frozen
+# cell moves.
+[frozen]
+start = "build/binner/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ============================================================================
+# ECO goals
+# ============================================================================
+
+# No frozen cell of the top moves.
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ============================================================================
 # Modes
