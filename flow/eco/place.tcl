@@ -372,6 +372,47 @@ if {[llength $new_flops] > 0} {
   lappend eco_added [$enable_buffer getName]
 }
 
+# Stitch hold at FF, with estimated wire on the frozen nets and none on the
+# tried links: a link whose capture clock comes later than its launch
+# clock by more than the register's clock-to-output would need hold
+# buffers.
+estimate_parasitics -placement
+set stitch_hold_target [expr {$eco_hold_margin_ps + $eco_hold_estimate_ps}]
+proc stitch_hold {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+      if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set paths [find_timing_paths -corner fast -path_delay min -through $pins]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc stitch {inst stop} {
+  set link [$stop getNet]
+  $stop disconnect
+  [$inst findITerm SI] connect $link
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    [$inst findITerm QN] connect $output
+  }
+  $stop connect $output
+  return $link
+}
+
+proc unstitch {inst stop link} {
+  $stop disconnect
+  [$inst findITerm SI] disconnect
+  $stop connect $link
+}
+
 set pending $new_flops
 while {[llength $pending] > 0} {
   set lengths [lmap chain $chains {expr {[llength $chain] - 1}}]
@@ -385,56 +426,73 @@ while {[llength $pending] > 0} {
       if {[lindex $lengths $index] != $shortest || [lindex $ports $index] ne $port} {
         continue
       }
-      set position 0
       foreach point [lrange [lindex $places $index] 0 end-1] {
         set gap [distance $point $place]
         if {$best eq "" || $gap < [lindex $best 0]} {
-          set best [list $gap $name $index $position]
+          set best [list $gap $name]
         }
-        incr position
       }
     }
   }
   if {$best eq ""} {
     error "scan: no chain of the clock port of [lindex $pending 0] may take it"
   }
-  lassign $best gap name index position
+  lassign $best gap name
   set pending [lsearch -all -inline -not -exact $pending $name]
   set inst [$block findInst $name]
-  set chain [lindex $chains $index]
-  set points [lindex $places $index]
-
-  # Before the neighbour (the link into its SI) or after it (the link into
-  # the next stop)
   set place [center $inst]
-  set neighbour [lindex $points $position]
-  set next [lindex $points $position+1]
-  if {$position == 0} {
-    set previous [term_center [$block findBTerm "scan_in\[$index\]"]]
-  } else {
-    set previous [lindex $points $position-1]
-  }
-  set before [expr {[distance $previous $place] + [distance $place $neighbour] - [distance $previous $neighbour]}]
-  set after  [expr {[distance $neighbour $place] + [distance $place $next] - [distance $neighbour $next]}]
-  set at [expr {$before <= $after ? $position : $position + 1}]
+  set port [clock_port $inst]
 
-  set stop [lindex $chain $at]
-  set link [$stop getNet]
-  $stop disconnect
-  [$inst findITerm SI] connect $link
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block ${name}_scan]
-    [$inst findITerm QN] connect $output
+  # Links that the register can break, by the wire it adds: into the SI of
+  # each stop of the shortest chains of its port, scan_out's buffer included
+  set links {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {[lindex $lengths $index] != $shortest || [lindex $ports $index] ne $port} {
+      continue
+    }
+    set points [lindex $places $index]
+    set previous [term_center [$block findBTerm "scan_in\[$index\]"]]
+    for {set at 0} {$at < [llength $points]} {incr at} {
+      set point [lindex $points $at]
+      set added [expr {[distance $previous $place] + [distance $place $point] - [distance $previous $point]}]
+      lappend links [list $added $index $at]
+      set previous $point
+    }
   }
-  $stop connect $output
+  set links [lrange [lsort -integer -index 0 $links] 0 [expr {$stitch_candidates - 1}]]
+
+  # The link of least wire whose two new stitches meet hold without a
+  # buffer, else the one with the best hold
+  set chosen ""
+  foreach candidate $links {
+    lassign $candidate added index at
+    set stop [lindex $chains $index $at]
+    set link [stitch $inst $stop]
+    set slack [stitch_hold [list [$inst findITerm SI] $stop]]
+    unstitch $inst $stop $link
+    if {$slack eq "none"} {
+      error "scan: no hold path through the stitch of $name on chain $index"
+    }
+    lappend candidate $slack
+    if {$slack >= $stitch_hold_target} {
+      set chosen $candidate
+      break
+    }
+    if {$chosen eq "" || $slack > [lindex $chosen 3]} {
+      set chosen $candidate
+    }
+  }
+  lassign $chosen added index at slack
+
+  set chain [lindex $chains $index]
+  set stop [lindex $chain $at]
+  stitch $inst $stop
   lset chains $index [linsert $chain $at [$inst findITerm SI]]
-  lset places $index [linsert $points $at $place]
+  lset places $index [linsert [lindex $places $index] $at $place]
 
   [$inst findITerm SE] connect $scan_enable
-  note [format "%s on chain %d at %d of %d, %s its neighbour, %.1f um away" \
-    $name $index $at [expr {[llength $chain] - 1}] [expr {$at == $position ? "before" : "after"}] \
-    [ord::dbu_to_microns $gap]]
+  note [format "%s on chain %d at %d of %d, %.1f um of added wire, stitch hold %.1f ps at FF" \
+    $name $index $at [expr {[llength $chain] - 1}] [ord::dbu_to_microns $added] $slack]
 }
 
 set chains [trace_chains $scan_chain_count]
@@ -627,15 +685,6 @@ proc spef_without {source target skipped gone} {
   return [dict size $dropped]
 }
 
-set changed [changed_nets $pins_before]
-set kept_spef $build_dir/eco_kept.spef
-set gone {}
-foreach name [dict keys $pins_before] {
-  if {[$block findNet $name] eq "NULL"} {
-    lappend gone $name
-  }
-}
-set dropped [spef_without $start_dir/final.spef $kept_spef $changed $gone]
 
 # read_spef drops every estimate, so the changed nets' estimates are written
 # as SPEF and joined to the kept SPEF, in its units: read after the kept
@@ -704,27 +753,41 @@ proc spef_join {kept estimated target names} {
   return $joined
 }
 
-set estimate_base $build_dir/eco_estimate
-estimate_parasitics -placement -spef_file $estimate_base.spef
-set same [expr {![catch {exec cmp -s ${estimate_base}_slow.spef ${estimate_base}_fast.spef}]}]
-if {!$same} {
-  error "eco: the estimated parasitics differ between corners, which one joined SPEF cannot hold"
-}
-set joined_spef $build_dir/eco_joined.spef
-set joined [spef_join $kept_spef ${estimate_base}_slow.spef $joined_spef $changed]
-read_spef $joined_spef
-note "[llength $changed] changed nets, $dropped of them dropped from the frozen SPEF, [dict size $joined] estimated and joined to it"
-set unestimated {}
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
-      ![dict exists $joined [string map {\\ {}} $name]]} {
-    lappend unestimated $name
+# Run again once the stage has changed more nets
+proc read_parasitics {} {
+  global block build_dir start_dir pins_before changed
+  set changed [changed_nets $pins_before]
+  set kept_spef $build_dir/eco_kept.spef
+  set gone {}
+  foreach name [dict keys $pins_before] {
+    if {[$block findNet $name] eq "NULL"} {
+      lappend gone $name
+    }
+  }
+  set dropped [spef_without $start_dir/final.spef $kept_spef $changed $gone]
+
+  set estimate_base $build_dir/eco_estimate
+  estimate_parasitics -placement -spef_file $estimate_base.spef
+  if {[catch {exec cmp -s ${estimate_base}_slow.spef ${estimate_base}_fast.spef}]} {
+    error "eco: the estimated parasitics differ between corners, which one joined SPEF cannot hold"
+  }
+  set joined_spef $build_dir/eco_joined.spef
+  set joined [spef_join $kept_spef ${estimate_base}_slow.spef $joined_spef $changed]
+  read_spef $joined_spef
+  note "[llength $changed] changed nets, $dropped of them dropped from the frozen SPEF, [dict size $joined] estimated and joined to it"
+  set unestimated {}
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+        ![dict exists $joined [string map {\\ {}} $name]]} {
+      lappend unestimated $name
+    }
+  }
+  if {[llength $unestimated] > 0} {
+    error "eco: [llength $unestimated] changed nets of two pins or more have no estimate: [lrange $unestimated 0 9]"
   }
 }
-if {[llength $unestimated] > 0} {
-  error "eco: [llength $unestimated] changed nets of two pins or more have no estimate: [lrange $unestimated 0 9]"
-}
+read_parasitics
 
 # Pins of the new cells, of the spares they took and of the changed nets,
 # clock pins aside: the new and changed paths run through them.
@@ -768,11 +831,140 @@ proc report_new_paths {stage} {
       report_checks -corner $corner -path_delay $delay -through $pins -group_path_count 10 \
         -fields {slew cap fanout} -format full_clock_expanded \
         > $::build_dir/reports/${stage}_new_${kind}_$corner.txt
+      report_checks -corner $corner -path_delay $delay -through $pins -group_path_count 100000 \
+        -endpoint_path_count 1 -format end > $::build_dir/reports/${stage}_new_${kind}_${corner}_endpoints.txt
       note "$stage: $kind at $corner, [worst_slack $corner $delay -through $pins] ps through new and changed nets, [worst_slack $corner $delay] ps over all"
     }
   }
 }
 report_new_paths eco_before_repair
+
+# ============================================================================
+# Copies of frozen gates for their new loads
+# ============================================================================
+
+# A frozen gate whose net gained new loads, on a path under the setup
+# target through its output, drives them from a copy of its own beside
+# it, so that its frozen loads keep their net. A frozen flip-flop drives
+# them through a buffer of their own. Buffering that net in repair moves
+# frozen loads instead, each a rewired cell (a first placement without
+# copies: 36 buffers, 116 frozen cells rewired).
+proc sta_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+      if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc copy_for_new_loads {reason} {
+  global block changed pins_before frozen eco_setup_margin_ps targets eco_added copies buffer_cell quiet max_fanout
+  set made 0
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] ||
+        ![dict exists $pins_before $name]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![dict exists $frozen [$inst getName]] || [$master isBlock] || [string match spare_* [$inst getName]] ||
+        [regexp {^(DHL|DLL|ICG|TIE)} [$master getName]]} {
+      continue
+    }
+    set register [regexp {^(SDF|DF)} [$master getName]]
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+      }
+    }
+    if {$outputs != 1} {
+      continue
+    }
+
+    set old_loads [dict create]
+    foreach term [dict get $pins_before $name] {
+      dict set old_loads "[lindex $term 0]/[lindex $term 2]" 1
+    }
+    set new_loads {}
+    set kept_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $old_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        incr kept_loads
+      } else {
+        lappend new_loads $iterm
+      }
+    }
+    if {[llength $new_loads] == 0 || $kept_loads < 2} {
+      continue
+    }
+    set slack [worst_slack slow max -through [sta_pins [list $driver]]]
+    if {$reason eq "fanout"} {
+      if {$kept_loads + [llength $new_loads] <= $max_fanout || $kept_loads > $max_fanout} {
+        continue
+      }
+    } elseif {$slack eq "none" || $slack >= $eco_setup_margin_ps} {
+      continue
+    }
+
+    set copy_net [odb::dbNet_create $block eco_copy_net$copies]
+    if {$register} {
+      set copy [odb::dbInst_create $block [eco_master $buffer_cell] eco_copy$copies]
+      [$copy findITerm A] connect $net
+      [$copy findITerm Y] connect $copy_net
+    } else {
+      set copy [odb::dbInst_create $block $master eco_copy$copies]
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {![$iterm isInputSignal] || $input eq "NULL"} {
+          continue
+        }
+        set held [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+        $input setDoNotTouch $held
+      }
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    }
+    foreach iterm $new_loads {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    if {!$register} {
+      $net setDoNotTouch 1
+      lappend quiet $net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    dict set targets [$copy getName] [center $inst]
+    lappend eco_added [$copy getName]
+    note [format "%s (%s) %s %s for %d new loads, %d frozen loads kept, %s ps at SS, for %s" \
+      [$inst getName] [$master getName] [expr {$register ? "buffered by" : "copied as"}] [$copy getName] \
+      [llength $new_loads] $kept_loads $slack $reason]
+    incr copies
+    incr made
+  }
+  if {$made > 0} {
+    global_connect
+    read_parasitics
+  }
+  return $made
+}
+
 
 # Repair may touch only changed and new nets: every other net is
 # dont_touch while it runs. Hold repair only adds buffers. Setup repair
@@ -815,11 +1007,46 @@ proc frozen_resized {} {
   return $resized
 }
 
+# A frozen net that the new loads take over the fanout limit would be split
+# by repair, which moves frozen loads: the new loads get a copy instead.
+set copies 0
+set quiet {}
+copy_for_new_loads fanout
+
 # The scan enable is constant in both modes, so repair would pass its new
 # net by, as at the tree stage: the case is lifted while repair_design runs.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin_pct
 set_case_analysis 0 [get_ports scan_en]
+
+# A changed net of a frozen driver that gained no load keeps its frozen
+# loads through setup repair: buffering it would only rewire them.
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isDoNotTouch] || ![dict exists $pins_before $name]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![dict exists $frozen [[$driver getInst] getName]]} {
+    continue
+  }
+  set old_loads [dict create]
+  foreach term [dict get $pins_before $name] {
+    dict set old_loads "[lindex $term 0]/[lindex $term 2]" 1
+  }
+  set gained 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] &&
+        ![dict exists $old_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      set gained 1
+    }
+  }
+  if {!$gained} {
+    $net setDoNotTouch 1
+    lappend quiet $net
+  }
+}
+note "[llength $quiet] changed nets without new loads kept from setup repair"
 
 set held {}
 foreach inst [$block getInsts] {
@@ -836,16 +1063,23 @@ if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+copy_for_new_loads setup
 
 # Buffering runs with the frozen cells free, since a buffer before loads
 # stops on a dont_touch load (RSZ-3006). Its moves are limited to buffers
-# and load splits, and its last pass swaps flavours, which keeps every
-# frozen cell's footprint and place. A frozen cell that changed size fails
-# the stage.
+# and load splits. Only what buffering leaves short then swaps frozen
+# cells to a faster flavour, which keeps every frozen cell's footprint and
+# place. A frozen cell that changed size fails the stage.
 set worst [worst_slack slow max -through [eco_pins]]
 if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "buffer,split" \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap \
+    -skip_last_gasp
+}
+set worst [worst_slack slow max -through [eco_pins]]
+if {$worst ne "none" && $worst < $eco_setup_margin_ps} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "vt_swap" \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_last_gasp
 }
 if {[llength [frozen_resized]] > 0} {
   error "eco: repair resized frozen cells: [lrange [frozen_resized] 0 9]"
@@ -950,6 +1184,9 @@ proc swap_for_setup {pins} {
 swap_for_setup [eco_pins]
 set flavour_swaps [frozen_changes]
 
+foreach net $quiet {
+  $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps + $eco_hold_estimate_ps}] \
   -max_buffer_percent $eco_hold_buffer_percent
 
