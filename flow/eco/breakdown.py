@@ -24,6 +24,7 @@ OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 FLAVOUR = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 PORT_BUFFER = re.compile(r"^eco_(input\d+|scan_enable)$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+COPY = re.compile(r"^eco_copy\d+$")
 NEAR_WORST_PS = 30.0
 
 
@@ -120,13 +121,18 @@ PLACE_LINES = [
     ("placed",    r"\d+ new cells placed, .*"),
     ("clocked",   r"\S+ clocked from \S+ \(.*\), nearest leaf register [\d.]+ um away"),
     ("start",     r"\S+ reaches no placed cell; it starts at its clock reference"),
-    ("chain",     r"(?P<flop>\S+) on chain \d+ at \d+ of \d+, (before|after) its neighbour, [\d.]+ um away"),
+    # Release 1.0 logged the neighbour of each stitch, later builds its hold
+    ("chain",     r"(?P<flop>\S+) on chain \d+ at \d+ of \d+, ((before|after) its neighbour, [\d.]+ um away|"
+                  r"[\d.]+ um of added wire, stitch hold -?[\d.]+ ps at FF)"),
     ("port",      r"(?P<port>\S+) buffered by (?P<buffer>\S+) for \d+ new loads"),
     ("moved",     r"(?P<pin>\S+) moved from (?P<old>\S+) to (?P<new>\S+), driven [\d.]+ um away"),
     ("loads",     r"\d+ new loads moved onto frozen buffer trees"),
     ("nets",      r"\d+ changed nets, \d+ of them dropped from the frozen SPEF, \d+ estimated and joined to it"),
     ("timing",    r"(?P<stage>eco_(before|after)_repair): (?P<kind>setup|hold) at (?P<corner>slow|fast), "
                   r"(?P<new>-?[\d.]+|none) ps through new and changed nets, (?P<all>-?[\d.]+|none) ps over all"),
+    ("quiet",     r"\d+ changed nets without new loads kept from setup repair"),
+    ("copy",      r"(?P<driver>\S+) \((?P<master>\S+)\) (?P<how>copied as|buffered by) (?P<copy>\S+) "
+                  r"for (?P<new>\d+) new loads, (?P<kept>\d+) frozen loads kept, (?P<slack>-?[\d.]+) ps at SS"),
     ("swaps",     r"setup repair: (?P<count>\d+) frozen cells to a faster flavour"),
     ("fastest",   r"setup: \d+ cells to the fastest flavour, new and changed paths now at (-?[\d.]+|none) ps"),
     ("swapped",   r"swapped (?P<cell>\S+) (?P<old>\S+) -> (?P<new>\S+)"),
@@ -164,6 +170,44 @@ def read_report(path, patterns):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+# ============================================================================
+# Endpoint reports of the placement stage
+# ============================================================================
+
+# Lines of OpenSTA's report_checks -format end
+ENDPOINT_LINES = [
+    ("group",    r"(?P<check>max_delay/setup|min_delay/hold) group \S+"),
+    ("heading",  r"\s+Required\s+Actual"),
+    ("heading",  r"Endpoint\s+Delay\s+Delay\s+Slack"),
+    ("rule",     r"-+"),
+    ("empty",    r"No paths found\."),
+    ("endpoint", r"(?P<pin>\S+) \((?P<cell>[^()]+)\)\s+(?P<required>-?[\d.]+)\s+(?P<arrival>-?[\d.]+)"
+                 r"\s+(?P<slack>-?[\d.]+) \((?P<state>MET|VIOLATED)\)"),
+]
+
+
+def read_endpoints(path, check):
+    slacks = {}
+    group = None
+    for kind, m in read_report(path, ENDPOINT_LINES):
+        if kind == "group":
+            group = m["check"]
+            if group != check:
+                raise BreakdownError(f"{path}: a {group} group in a {check} report")
+        elif kind == "endpoint":
+            if group is None:
+                raise BreakdownError(f"{path}: endpoint {m['pin']} before any path group")
+            required, arrival, slack = float(m["required"]), float(m["arrival"]), float(m["slack"])
+            margin = required - arrival if check == "max_delay/setup" else arrival - required
+            violated = m["state"] == "VIOLATED"
+            if abs(margin - slack) > 0.015 or (violated and slack > 0) or (not violated and slack < 0):
+                raise BreakdownError(f"{path}: columns of {m['pin']} do not add up")
+            slacks[m["pin"]] = min(slack, slacks.get(m["pin"], slack))
+    if group is None:
+        raise BreakdownError(f"{path} holds no path group")
+    return slacks
 
 
 # ============================================================================
@@ -263,6 +307,17 @@ def main():
         if kind == "moved":
             tree_moves[plain(m["pin"])] = (m["old"], m["new"])
     place_swaps = sum(int(m["count"]) for kind, m in place if kind == "swaps")
+    stage_reports = {
+        "setup-slow": ("max_delay/setup", os.path.join(eco, "reports", "eco_after_repair_new_setup_slow_endpoints.txt")),
+        "hold-fast":  ("min_delay/hold",  os.path.join(eco, "reports", "eco_after_repair_new_hold_fast_endpoints.txt")),
+    }
+    present = [os.path.exists(path) for _, path in stage_reports.values()]
+    if all(present):
+        stage = {kind: read_endpoints(path, check) for kind, (check, path) in stage_reports.items()}
+    elif any(present):
+        raise BreakdownError("the placement stage wrote only one of its two endpoint reports")
+    else:
+        stage = None
     stage_swaps = sum(int(m["count"]) for kind, m in swap if kind == "after")
     repair_names = set()
     for kind, m in place:
@@ -270,6 +325,11 @@ def main():
             repair_names |= set(m["names"].split())
             if len(m["names"].split()) != int(m["count"]):
                 raise BreakdownError("eco_place.txt: the repair line's count and names differ")
+    copies = {plain(m["copy"]): m for kind, m in place if kind == "copy"}
+    gate_copies = {name for name, m in copies.items() if m["how"] == "copied as"}
+    missing = sorted(set(copies) - set(final.cells))
+    if missing:
+        raise BreakdownError(f"copies in eco_place.txt but not in final.v: {' '.join(missing)}")
 
     layout_added = [name for name in gained if by_layout[name] == "added"]
     holds = [name for name in layout_added if HOLD_BUFFER.match(name)]
@@ -281,6 +341,8 @@ def main():
             handle.write(f"hold\t{plain(name)}\n")
         for name in resized:
             handle.write(f"swap\t{plain(name)}\n")
+        for name, m in copies.items():
+            handle.write(f"copy\t{name}\ndriver\t{plain(m['driver'])}\n")
     removed_list = os.path.join(work, "removed_nets.txt")
     with open(removed_list, "w") as handle:
         for net in sorted(set(frozen.nets) - set(patched.nets)):
@@ -293,6 +355,8 @@ def main():
         cell, _, pin = point.rpartition("/")
         if not cell:
             return False
+        if COPY.match(cell):
+            return True
         for name in (cell, "\\" + cell):
             if name in new_cells:
                 return True
@@ -311,7 +375,7 @@ def main():
         while net not in seen:
             seen.add(net)
             driver = final.driver(net)
-            if driver is None or driver[0] in patched.cells:
+            if driver is None or driver[0] in patched.cells or COPY.match(driver[0]):
                 return net, driver
             net = final.net(driver[0], "A")
             if net is None:
@@ -321,7 +385,7 @@ def main():
     def leaf_loads(net, depth=0):
         total = []
         for name, pin in final.loads(net):
-            if name not in patched.cells and depth < 32 and final.output(name):
+            if name not in patched.cells and name not in gate_copies and depth < 32 and final.output(name):
                 total += leaf_loads(final.output(name), depth + 1)
             else:
                 total.append((name, pin))
@@ -331,6 +395,8 @@ def main():
         if driver is None:
             return "input port"
         name = driver[0]
+        if COPY.match(name):
+            return "gate copy" if name in gate_copies else "flip-flop buffer"
         if name in new_cells:
             return "new cell"
         if name in rewired_by_patch:
@@ -357,8 +423,10 @@ def main():
             kind = "new functional path"
         else:
             kind = "frozen path made shorter"
-        buffered = root(final.net(name, "A"))[0]
-        if buffered not in frozen.nets:
+        buffered, source = root(final.net(name, "A"))
+        if source and COPY.match(source[0]):
+            net = "copy"
+        elif buffered not in frozen.nets:
             net = "new net"
         elif buffered in changed_nets:
             net = "change list"
@@ -391,6 +459,33 @@ def main():
     port_rows = [(display(name), ports.get(name, "scan_en" if name == "eco_scan_enable" else "?"))
                  for name in layout_added if PORT_BUFFER.match(name)]
 
+    # Gate copies and flip-flop buffers for new loads
+    copy_rows = []
+    for name in layout_added:
+        if not COPY.match(name):
+            continue
+        if name not in copies:
+            raise BreakdownError(f"{name} is in final.v but not in eco_place.txt")
+        m = copies[name]
+        driver = netlist_name(plain(m["driver"]))
+        if driver not in frozen.cells:
+            raise BreakdownError(f"{name} copies {m['driver']}, which is not a frozen cell")
+        master = FLAVOUR.match(final.cells[name][0])
+        logged = FLAVOUR.match(m["master"])
+        if name in gate_copies:
+            if not master or not logged or master.group(1) != logged.group(1):
+                raise BreakdownError(f"{name} is a {final.cells[name][0]}, not a copy of {m['master']}")
+        elif not re.match(r"(SDF|DF)", m["master"]):
+            raise BreakdownError(f"{name} buffers {m['driver']}, which is no flip-flop")
+        loads = [load for load, _ in final.loads(final.output(name))]
+        frozen_loads = sum(1 for load in loads if load in frozen.cells)
+        through = [extracted.get((f"cell-{kind}", key)) for kind, key in (("copy", name), ("driver", plain(driver)))]
+        copy_rows.append(("gate copy" if name in gate_copies else "flip-flop buffer", name, display(driver),
+                          m["master"], final.cells[name][0], int(m["new"]), int(m["kept"]),
+                          float(m["slack"]), len(loads), frozen_loads,
+                          *(path[0] if path else None for path in through)))
+    copied = {netlist_name(plain(m["driver"])) for m in copies.values()}
+
     # Flavour swaps by the worst setup path through each at SS, extracted
     swap_rows = []
     for name in resized:
@@ -420,7 +515,10 @@ def main():
                 continue
             net = (after.get(pin) or (None,))[0]
             driver = final.driver(net) if pin not in OUTPUTS else None
-            if pin not in OUTPUTS and f"{plain(name)}/{pin}" in tree_moves:
+            if driver and COPY.match(driver[0]):
+                causes.append((pin, "gate copy" if driver[0] in gate_copies else "flip-flop buffer",
+                               display(driver[0])))
+            elif pin not in OUTPUTS and f"{plain(name)}/{pin}" in tree_moves:
                 causes.append((pin, "moved onto a frozen buffer tree", display(net)))
             elif pin == "SI" and driver and driver[0] in new_flops:
                 causes.append((pin, "new scan stitch", display(driver[0])))
@@ -429,7 +527,9 @@ def main():
             elif driver and PORT_BUFFER.match(driver[0]):
                 causes.append((pin, "port buffer", display(driver[0])))
             elif driver and driver[0] not in patched.cells:
-                causes.append((pin, "repair buffer", display(driver[0])))
+                source = root(net)[1]
+                kind = "repair buffer, net of a copied driver" if source and source[0] in copied else "repair buffer"
+                causes.append((pin, kind, display(driver[0])))
             elif pin in OUTPUTS:
                 loads = [load for load, _ in final.loads(net) if load not in patched.cells]
                 causes.append((pin, "repair buffer" if loads else "output net renamed",
@@ -452,10 +552,13 @@ def main():
         classes.append((f"hold buffers, {kind}", sum(1 for row in hold_rows if row[0] == kind)))
     classes.append(("setup, slew and fanout buffers", sum(len(row[5]) for row in repair_nets)))
     classes.append(("port and scan enable buffers", len(port_rows)))
+    for kind in ("gate copy", "flip-flop buffer"):
+        label = "gate copies" if kind == "gate copy" else "flip-flop buffers"
+        classes.append((f"{label} for new loads", sum(1 for row in copy_rows if row[0] == kind)))
     gained_swaps = [row for row in swap_rows if not row[5] and not count_changes.SPARE.match(plain(row[1]))]
     for kind in ("on a new or changed path", "on a frozen path only", "on no timed path"):
         classes.append((f"flavour swaps, {kind}", sum(1 for row in gained_swaps if row[0] == kind)))
-    rewired_kinds = sorted({row[0] for row in rewired_rows})
+    rewired_kinds = sorted({row[0] for row in rewired_rows} | {"gate copy", "flip-flop buffer"})
     for kind in rewired_kinds:
         classes.append((f"rewired, {kind}", sum(1 for row in rewired_rows if row[0] == kind)))
     gained_spares = [name for name in gained if count_changes.SPARE.match(name)]
@@ -468,20 +571,22 @@ def main():
     unclassified = [row for row in rewired_rows if row[0] == "not classified"]
 
     # Correlation
-    correlation = {}
-    for kind in ("setup-slow", "hold-fast"):
-        pairs = []
-        for (row_kind, key), path in estimate.items():
-            if row_kind != kind or path is None:
-                continue
-            other = extracted.get((kind, key))
-            if other is not None:
-                pairs.append((key, path[0], other[0]))
-        only_estimate = sum(1 for (row_kind, key) in estimate if row_kind == kind and (kind, key) not in extracted)
-        only_extracted = sum(1 for (row_kind, key) in extracted if row_kind == kind and (kind, key) not in estimate)
-        if not pairs:
-            raise BreakdownError(f"no endpoint of {kind} timed in both views")
-        correlation[kind] = (pairs, only_estimate, only_extracted)
+    def slacks(paths, kind):
+        return {key: path[0] for (row_kind, key), path in paths.items() if row_kind == kind and path is not None}
+
+    checks = ("setup-slow", "hold-fast")
+    timed = {kind: slacks(extracted, kind) for kind in checks}
+    views = {"re-estimate": {kind: slacks(estimate, kind) for kind in checks}}
+    if stage is not None:
+        views = {"stage view": stage, **views}
+    correlation = []
+    for view, by_kind in views.items():
+        for kind in checks:
+            own, reference = by_kind[kind], timed[kind]
+            pairs = [(key, own[key], reference[key]) for key in own if key in reference]
+            if not pairs:
+                raise BreakdownError(f"no endpoint of {kind} in both the {view} and the extraction")
+            correlation.append((view, kind, pairs, len(set(own) - set(reference)), len(set(reference) - set(own))))
 
     # ------------------------------------------------------------------------
     # Report
@@ -489,6 +594,10 @@ def main():
 
     lines = []
     out = lines.append
+
+    def slack_text(value):
+        return f"{value:8.2f}" if value is not None else "       -"
+
     out("# Generated by flow/eco/breakdown.py (make eco-breakdown)")
     out(f"# frozen   {options.frozen}")
     out(f"# eco      {eco}")
@@ -505,10 +614,12 @@ def main():
         out(f"  {label:<52} {count:>5}")
     out(f"  {'remainder':<52} {remainder:>5}")
     out(f"  {'total':<52} {classified + remainder:>5}")
+    summary = len(lines)
     out("")
     out(f"flavour swaps: {place_swaps} in placement repair, {stage_swaps} in the swap stage")
     out("")
-    out("hold buffers (worst hold path through each at FF, extracted; the net buffered: new, changed by the change list, by the stitching, or frozen)")
+    out("hold buffers (worst hold path through each at FF, extracted; the net buffered: new, changed by the change "
+        "list, by the stitching, frozen, or driven by a copy)")
     for kind, name, slack, endpoint, net in sorted(hold_rows):
         out(f"  {kind:<26} {name:<12} {net:<12} {slack:>8.2f}  {endpoint}")
     out("")
@@ -520,6 +631,16 @@ def main():
     out("port and scan enable buffers")
     for name, port in port_rows:
         out(f"  {name:<18} {port}")
+    out("")
+    out("gate copies and flip-flop buffers (driver, its master at the copy, the copy's after layout, new and "
+        "frozen loads as logged, loads after layout and how many are frozen; worst setup at SS through the driver "
+        "when copied, then extracted through the copy and through the driver)")
+    for kind, name, driver, logged, master, new, kept, slack, loads, frozen_loads, copy_slack, driver_slack in sorted(
+            copy_rows, key=lambda row: (row[0], int(row[1][len("eco_copy"):]))):
+        out(f"  {kind:<16} {name:<11} {driver:<40} {logged:<22} {master:<22} {new:>3} {kept:>3} "
+            f"{loads:>3} {frozen_loads:>3} {slack:>8.1f} {slack_text(copy_slack)} {slack_text(driver_slack)}")
+    if not copy_rows:
+        out("  none")
     out("")
     out("flavour swaps (worst setup path through each at SS, extracted)")
     for kind, name, change, slack, endpoint, note in sorted(swap_rows, key=lambda row: (row[0], row[1])):
@@ -542,31 +663,43 @@ def main():
         out(f"  {display(name):<40} {by_patch[name]} -> {by_layout[name]}")
     out("")
 
-    out("estimate (eco_place.odb, frozen SPEF and placement estimates) against extraction (final.odb, final.spef)")
-    out("difference = estimate - extracted slack, ps; percentiles by nearest rank")
-    out(f"{'check':<12} {'paths':<8} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'p90':>7} {'p95':>7} "
-        f"{'worst est':>10} {'worst ext':>10}")
-    for kind, (pairs, only_estimate, only_extracted) in correlation.items():
-        worst = min(extracted_slack for _, _, extracted_slack in pairs)
-        for label, subset in (("all", pairs),
-                              (f"<{NEAR_WORST_PS:.0f} ps", [p for p in pairs if p[2] <= worst + NEAR_WORST_PS])):
-            differences = [est - ext for _, est, ext in subset]
-            out(f"{kind:<12} {label:<8} {len(subset):>6} {min(differences):>7.2f} "
-                f"{sum(differences) / len(subset):>7.2f} "
-                f"{max(differences):>7.2f} {percentile(differences, 0.9):>7.2f} "
-                f"{percentile(differences, 0.95):>7.2f} {min(p[1] for p in subset):>10.2f} "
-                f"{min(p[2] for p in subset):>10.2f}")
-        out(f"{kind:<12} endpoints timed in the estimate only {only_estimate}, in the extraction only {only_extracted}")
+    out("slack per ECO endpoint (setup at SS, hold at FF) against extraction (final.odb, final.spef)")
+    out("  stage view   the placement stage's own endpoint reports after repair")
+    out("  re-estimate  eco_place.odb timed again here, frozen SPEF and placement estimates of the changed nets")
+    out(f"difference = view - extracted slack, ps; percentiles by nearest rank; near = within {NEAR_WORST_PS:.0f} ps "
+        "of the worst extracted")
+    if stage is None:
+        out("stage view: not available, this build's placement stage wrote no endpoint reports "
+            "(eco_after_repair_new_setup_slow_endpoints.txt, eco_after_repair_new_hold_fast_endpoints.txt)")
+    out(f"{'view':<12} {'check':<11} {'paths':<5} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'p90':>7} "
+        f"{'p95':>7} {'worst view':>11} {'worst ext':>10}")
+    for view, kind, pairs, _, _ in correlation:
+        worst = min(pair[2] for pair in pairs)
+        for label, subset in (("all", pairs), ("near", [pair for pair in pairs if pair[2] <= worst + NEAR_WORST_PS])):
+            differences = [own - ext for _, own, ext in subset]
+            out(f"{view:<12} {kind:<11} {label:<5} {len(subset):>6} {min(differences):>7.2f} "
+                f"{sum(differences) / len(subset):>7.2f} {max(differences):>7.2f} "
+                f"{percentile(differences, 0.9):>7.2f} {percentile(differences, 0.95):>7.2f} "
+                f"{min(pair[1] for pair in subset):>11.2f} {min(pair[2] for pair in subset):>10.2f}")
+    for view, kind, _, only_view, only_extracted in correlation:
+        out(f"{view:<12} {kind:<11} endpoints in the view only {only_view}, in the extraction only {only_extracted}")
     out("")
-    for kind, (pairs, _, _) in correlation.items():
-        out(f"{kind} endpoints (estimate, extracted, difference)")
-        for key, est, ext in sorted(pairs, key=lambda pair: pair[2]):
-            out(f"  {est:8.2f} {ext:8.2f} {est - ext:8.2f}  {key}")
+
+    stage_slacks = stage or {kind: {} for kind in checks}
+    for kind in checks:
+        estimated = views["re-estimate"][kind]
+        out(f"{kind} endpoints (stage view, re-estimate, extracted, stage - extracted, re-estimate - extracted)")
+        keys = set(timed[kind]) | set(estimated) | set(stage_slacks[kind])
+        for key in sorted(keys, key=lambda key: (timed[kind].get(key, math.inf), key)):
+            own, again, ext = stage_slacks[kind].get(key), estimated.get(key), timed[kind].get(key)
+            out(f"  {slack_text(own)} {slack_text(again)} {slack_text(ext)} "
+                f"{slack_text(own - ext if own is not None and ext is not None else None)} "
+                f"{slack_text(again - ext if again is not None and ext is not None else None)}  {key}")
         out("")
 
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for line in lines[:30]:
+    for line in lines[:summary]:
         print(line)
     print(f"breakdown: written to {options.out}")
 

@@ -206,12 +206,13 @@ foreach {corner delay kind} {slow max setup fast min hold} {
   }
 }
 
-# Hold buffers at FF and other listed cells at SS, each through its own pins
+# Hold buffers at FF and other listed cells at SS, each through its own pins.
+# A swapped cell that was also copied is listed under both kinds.
 if {$view eq "extracted"} {
   set wanted [dict create]
   foreach line [read_names $cell_list] {
     lassign [split $line "\t"] kind name
-    dict set wanted $name $kind
+    dict lappend wanted $name $kind
   }
   set found 0
   foreach inst [$block getInsts] {
@@ -226,14 +227,15 @@ if {$view eq "extracted"} {
         lappend cell_pins $pin
       }
     }
-    set kind [dict get $wanted $name]
-    set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
-    set delay [expr {$kind eq "hold" ? "min" : "max"}]
-    set paths [find_timing_paths -corner $corner -path_delay $delay -through $cell_pins]
-    if {[llength $paths] == 0} {
-      puts $handle [join [list cell-$kind $name none none none] "\t"]
-    } else {
-      write_path cell-$kind $name [lindex $paths 0]
+    foreach kind [lsort -unique [dict get $wanted $name]] {
+      set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
+      set delay [expr {$kind eq "hold" ? "min" : "max"}]
+      set paths [find_timing_paths -corner $corner -path_delay $delay -through $cell_pins]
+      if {[llength $paths] == 0} {
+        puts $handle [join [list cell-$kind $name none none none] "\t"]
+      } else {
+        write_path cell-$kind $name [lindex $paths 0]
+      }
     }
   }
   if {$found != [dict size $wanted]} {
