@@ -9,7 +9,7 @@
 #   3. the top's sign-off (8 cores) and the ECO slice's release sign-off
 #      (6 cores) beside the ECO top and the project's own checks;
 #   4. the ECO top's release sign-off (8 cores) beside the own checks on
-#      the ECO design;
+#      the ECO design and the breakdown of its changes;
 #   5. the hand-off of both designs, with its manifest.
 # A step whose inputs failed to build is counted as failed, never skipped.
 set -uo pipefail
@@ -94,6 +94,7 @@ if built build_eco_top; then
   check eco_reset_states make eco-reset-sim
   check eco_flat_timing  make eco-flat-timing
   check eco_targets      make eco-targets
+  check eco_breakdown    make eco-breakdown
   wait
 fi
 
@@ -114,7 +115,7 @@ failed=0
 failures=""
 steps="build_slice bin_slice build_top binner scan_shift reset_states flat_timing targets
        build_eco_slice bin_slice_eco build_eco_top binner_eco eco_scan_shift eco_reset_states
-       eco_flat_timing eco_targets handoff"
+       eco_flat_timing eco_targets eco_breakdown handoff"
 for name in $steps; do
   if built "$name"; then
     passed=$((passed + 1))
