@@ -132,7 +132,8 @@ PLACE_LINES = [
                   r"(?P<new>-?[\d.]+|none) ps through new and changed nets, (?P<all>-?[\d.]+|none) ps over all"),
     ("quiet",     r"\d+ changed nets without new loads kept from setup repair"),
     ("copy",      r"(?P<driver>\S+) \((?P<master>\S+)\) (?P<how>copied as|buffered by) (?P<copy>\S+) "
-                  r"for (?P<new>\d+) new loads, (?P<kept>\d+) frozen loads kept, (?P<slack>-?[\d.]+) ps at SS"),
+                  r"for (?P<new>\d+) new loads, (?P<kept>\d+) frozen loads kept, (?P<slack>-?[\d.]+|none) ps at SS"
+                  r"(, for (?P<reason>fanout|setup))?"),
     ("swaps",     r"setup repair: (?P<count>\d+) frozen cells to a faster flavour"),
     ("fastest",   r"setup: \d+ cells to the fastest flavour, new and changed paths now at (-?[\d.]+|none) ps"),
     ("swapped",   r"swapped (?P<cell>\S+) (?P<old>\S+) -> (?P<new>\S+)"),
@@ -473,7 +474,9 @@ def main():
         master = FLAVOUR.match(final.cells[name][0])
         logged = FLAVOUR.match(m["master"])
         if name in gate_copies:
-            if not master or not logged or master.group(1) != logged.group(1):
+            # Repair may size a copy, as any new cell
+            function = [re.sub(r"x(p?\d+f?)$", "", match.group(1)) if match else None for match in (master, logged)]
+            if None in function or function[0] != function[1]:
                 raise BreakdownError(f"{name} is a {final.cells[name][0]}, not a copy of {m['master']}")
         elif not re.match(r"(SDF|DF)", m["master"]):
             raise BreakdownError(f"{name} buffers {m['driver']}, which is no flip-flop")
@@ -482,8 +485,8 @@ def main():
         through = [extracted.get((f"cell-{kind}", key)) for kind, key in (("copy", name), ("driver", plain(driver)))]
         copy_rows.append(("gate copy" if name in gate_copies else "flip-flop buffer", name, display(driver),
                           m["master"], final.cells[name][0], int(m["new"]), int(m["kept"]),
-                          float(m["slack"]), len(loads), frozen_loads,
-                          *(path[0] if path else None for path in through)))
+                          None if m["slack"] == "none" else float(m["slack"]), len(loads), frozen_loads,
+                          *(path[0] if path else None for path in through), m["reason"] or "setup"))
     copied = {netlist_name(plain(m["driver"])) for m in copies.values()}
 
     # Flavour swaps by the worst setup path through each at SS, extracted
@@ -634,11 +637,11 @@ def main():
     out("")
     out("gate copies and flip-flop buffers (driver, its master at the copy, the copy's after layout, new and "
         "frozen loads as logged, loads after layout and how many are frozen; worst setup at SS through the driver "
-        "when copied, then extracted through the copy and through the driver)")
-    for kind, name, driver, logged, master, new, kept, slack, loads, frozen_loads, copy_slack, driver_slack in sorted(
+        "when copied, then extracted through the copy and through the driver, and what called for the copy)")
+    for kind, name, driver, logged, master, new, kept, slack, loads, frozen_loads, copy_slack, driver_slack, reason in sorted(
             copy_rows, key=lambda row: (row[0], int(row[1][len("eco_copy"):]))):
         out(f"  {kind:<16} {name:<11} {driver:<40} {logged:<22} {master:<22} {new:>3} {kept:>3} "
-            f"{loads:>3} {frozen_loads:>3} {slack:>8.1f} {slack_text(copy_slack)} {slack_text(driver_slack)}")
+            f"{loads:>3} {frozen_loads:>3} {slack_text(slack)} {slack_text(copy_slack)} {slack_text(driver_slack)} {reason}")
     if not copy_rows:
         out("  none")
     out("")
