@@ -21,19 +21,19 @@ bin_slice_eco,bench_fullscreen_cycles,509
 bin_slice_eco,bench_fullscreen_first_cycles,253
 bin_slice_eco,bench_prim_rate_mps,890.3
 bin_slice_eco,bench_scattered_rate_mps,361.9
-bin_slice_eco,cell_area_um2,3634.12
+bin_slice_eco,cell_area_um2,3629.9
 bin_slice_eco,core_area_um2,12009.5
 bin_slice_eco,die_area_um2,12527.5
-bin_slice_eco,eco_cells,485
+bin_slice_eco,eco_cells,362
 bin_slice_eco,excepted_endpoints,0
 bin_slice_eco,exceptions,1
-bin_slice_eco,hold_slack_ns,0.005189
+bin_slice_eco,hold_slack_ns,0.004058
 bin_slice_eco,period_ns,0.943
-bin_slice_eco,power_mw,29.8984
-bin_slice_eco,setup_slack_ns,0.017108
+bin_slice_eco,power_mw,29.8974
+bin_slice_eco,setup_slack_ns,0.004406
 bin_slice_eco,synth_cells,20958
 bin_slice_eco,timed_endpoints,18248
-bin_slice_eco,wire_length_um,141256
+bin_slice_eco,wire_length_um,141124
 binner,bench_discarded_cycles,141
 binner,bench_fullscreen_cycles,509
 binner,bench_fullscreen_first_cycles,253
@@ -65,7 +65,7 @@ binner_eco,exceptions,8
 binner_eco,hold_slack_ns,0.005961
 binner_eco,max_delays_ns,10.943
 binner_eco,period_ns,0.943
-binner_eco,power_mw,158.749
+binner_eco,power_mw,158.744
 binner_eco,setup_slack_ns,0.015404
 binner_eco,synth_cells,31259
 binner_eco,timed_endpoints,33854
