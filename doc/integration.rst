@@ -154,11 +154,12 @@ chip that holds the frozen top can take the ECO slice's GDS, LEF and views
 in place of the frozen slice's, and keep the rest.
 
 The ECO slice differs from the frozen one in these respects, each measured on
-run 045's layout:
+run 047's layout:
 
-- 353 new cells and 21 removed, no frozen cell moved or resized other than
-  by flavour, and 115 frozen cells in the SLVT flavour that were not;
+- 289 new cells, 4 spare cells connected and 21 removed, no frozen cell
+  moved or resized other than by flavour, and 52 frozen cells in a faster
+  flavour than before;
 - 27 new scan flip-flops, so the eight chains hold 546 or 547 flip-flops
   each in place of 542 or 543;
-- setup at SS +17.1 ps and hold at FF +6.3 ps inside the slice, and at the
+- setup +4.4 ps and hold +4.1 ps inside the slice at sign-off, and at the
   top +15.7 ps and +7.9 ps with the ECO slice's views.

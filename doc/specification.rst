@@ -994,12 +994,21 @@ the tile-test area (y = 42 to 114 um) and serve gates that fall near them.
 
 New flip-flops are scan flip-flops. The eight chains hold 542 or 543
 flip-flops at freeze (the 35 spare flip-flops are on none). Each chain takes
-three or four of the 27 new flip-flops, each inserted after the chain's
-flip-flop nearest to it, so that the chains stay within one of each other.
-Each new flip-flop takes its clock from the leaf net that clocks its nearest
-flip-flop of the same clock domain: the input register's and each entry's
-gated clock for the queue lanes, the register tree for the footprint. No
-clock gate is added and no frozen flip-flop changes its clock.
+three or four of the 27 new flip-flops, and only the shortest chains of the
+new flip-flop's clock port take one, so that the chains stay within one of
+each other. Each new flip-flop takes its clock from the leaf net that clocks
+its nearest flip-flop of the same clock domain: the input register's and
+each entry's gated clock for the queue lanes, the register tree for the
+footprint. No clock gate is added and no frozen flip-flop changes its clock.
+
+A new flip-flop may break any link of those chains. The 12 links that add
+the least wire are tried in that order, and the flip-flop takes the first
+whose two new stitches meet the hold target at FF without a buffer. Where
+none does, it takes the one with the best hold, and hold repair buffers it.
+The stitches are timed with the clock tree's estimated wire and none on the
+tried links. A gated queue lane's clock arrives up to about 15 ps away from
+that of the neighbouring footprint flip-flops, so the nearest link is often
+not the one that meets hold.
 
 Only nets whose pins change are rerouted: the new nets, the nets of rewired
 pins, and the leaf clock nets that gain a sink. The outline and every pin
@@ -1012,14 +1021,65 @@ review, section 2).
 
 The new and changed paths are repaired at placement, with the changed nets
 estimated from their Steiner trees and every other net read from the frozen
-extraction. New cells are sized and changed nets buffered, and cells on the
-remaining failing paths, frozen ones included, take the SLVT flavour of their
-footprint, which keeps their place and wires. No frozen cell changes size.
-A new load of a frozen flip-flop's output joins the net of the flip-flop's
-first buffer where that drives nearer to it, since the single scan flip-flop
-flavour is weak and its own net feeds frozen paths. Hold is then repaired with
-buffers. After routing, the ECO slice is extracted, and cells on any path
-still under 10 ps of setup slack at SS take the SLVT flavour too.
+extraction. The steps below are taken in order, each only on paths still
+under the target, and each one cheaper in changed instances than the next.
+
+1. New cells are sized, with every frozen cell fixed.
+2. A frozen gate whose net gained new loads, on a path through its output
+   under the target, drives the new loads from a copy of its own placed
+   beside it. The frozen loads keep their net, and the copy is one added
+   instance. A frozen flip-flop drives its new loads through a buffer of
+   their own. Buffering the net instead moves frozen loads behind the
+   buffer, and each moved load is a rewired instance.
+3. Changed nets are buffered and their loads split. The net of a frozen
+   driver that gained no load is left as it is.
+4. Cells on the paths still short, frozen ones included, take the SLVT
+   flavour of their footprint, which keeps their place and wires. No
+   frozen cell changes size.
+5. Hold is repaired with buffers on changed and new nets.
+
+A new load of a frozen flip-flop's output joins the net of the
+flip-flop's first buffer where that drives nearer to it, since the single
+scan flip-flop flavour is weak and its own net feeds frozen paths. After
+routing, the ECO slice is extracted, and cells on any path still under the
+swap margin at SS take the SLVT flavour too.
+
+The targets follow from the sign-off bars and from how the placement
+stage's own timing of an endpoint compares with the same endpoint
+extracted after routing. The comparison takes the endpoints within 30 ps
+of the worst extracted slack, and uses the 95th percentile of the amount
+by which the placement stage read better. It was measured on the first
+layout with the present steps (run 047), in which that amount was 6.2 ps
+for setup at SS and 5.2 ps for hold at FF.
+
+.. list-table:: Repair targets of the ECO slice
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Target
+     - Value
+     - Derivation
+   * - Setup at placement, SS
+     - 7 ps
+     - Sign-off bar of 0 ps (the constraints' 28 ps uncertainty and 5%
+       derate included) plus the 6.2 ps guard band, rounded up
+   * - Hold at placement, FF
+     - 15 ps
+     - The slice's own hold margin of 9 ps, since hold inside a slice
+       read about 8 ps worse in flat timing than alone (run 023), plus the
+       5.2 ps guard band, rounded up to 6 ps
+   * - Flavour swap after routing, SS
+     - 2 ps
+     - Flat timing of both levels read the ECO's worst setup path 1.4 ps
+       below the slice alone (run 045)
+   * - Stitch hold at placement, FF
+     - 15 ps
+     - As hold at placement
+
+The earlier targets were 20 ps of setup and 23 ps of hold. The 23 ps
+included a 14 ps allowance measured while the stage timed changed nets with
+no wire (run 044), and release 1.0's 77 hold buffers were all on scan
+links, 32 of them on frozen links that already met the slice's margin.
 
 At the top the RTL does not change. Its ECO reads the ECO slice's views, in
 which ``bcast_state[255:251]`` gain setup and hold arcs, and repairs only
@@ -1034,10 +1094,14 @@ An instance is a standard cell or macro other than a fill, decap or tap cell
 added, removed, resized, spare cells connected and cells rewired together.
 The change that ``flow/eco/netlist_patch.py`` finds and proves for this RTL
 adds 208, removes 21 and rewires 287 instances: 516, 2.03% (run 044). The
-layout stage then adds 138 repair buffers and seven port and scan-enable
-buffers, swaps 115 frozen cells to a faster flavour and rewires the loads
-that these take, so that the ECO slice differs from the frozen one in 959
-instances, 3.77% (run 045). The target is missed. Three RTL forms were tried (in place, two passes with
+layout stage adds 175 more (run 047), so that the ECO slice differs from the
+frozen one in 691 instances, 2.72%. Its additions are 38 copies and buffers
+for new loads, 40 repair and 7 port and scan-enable buffers, 47 flavour
+swaps and 43 rewired cells, and ``make eco-breakdown`` lists each by cause.
+Release 1.0's layout stage added 443 (959, 3.77%, run 045).
+
+The target is missed. The change list alone is over it, so no layout stage
+can meet it. Three RTL forms were tried (in place, two passes with
 enables, two passes with clock gates and a two-cycle tile test), and the
 best stays listed as open with its cause: the keep logic of the tile test,
 for which the frozen netlist has no net of one rectangle's hit, and the load

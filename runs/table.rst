@@ -1013,6 +1013,33 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 047
+     - 2026-12-27
+     - 1823959
+     - 211ecd1 + ECO
+     - bin_slice
+     - leaner ECO layout stage on run 041's slice, work folder, sign-off: PASS
+     - +4.4
+     - 0
+     - +4.1
+     -
+     - 0
+     - 3,630
+     - 25,708
+   * - 047
+     - 2026-12-27
+     - 1823959
+     - 211ecd1 + ECO
+     - binner
+     - run 041's top with that slice's views, sign-off: PASS (power, IR and
+       levels in a second run)
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -1084,3 +1111,5 @@ of cells.
      - 045_eco_layout.rst
    * - 046
      - 046_release.rst
+   * - 047
+     - 047_eco_lean.rst
