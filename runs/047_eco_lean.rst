@@ -264,6 +264,11 @@ eco-scan-sim`` (8 slice chains of 546 and 547 and 40 top chains) and
 trees +25.3 ps at SS and +23.0 ps at FF against the top's). The four-state
 reset simulation and the hand-off were not run here.
 
+DRC ran on a sample of 36 of the slice's 136 windows in the sign-off run,
+and four more draws (``--only drc --seed 2`` to 5) passed too. The five
+draws read 76 distinct windows (``flow/common/drc_windows.py``), none with
+a violation; the other 60 were not checked by the command.
+
 Not done
 ========
 
