@@ -232,7 +232,9 @@ The findings are listed in the table below.
        (``SIGNOFF PASS``, also with ``--release``), the top's with
        ``--release`` on release 1.0's build
        (``SIGNOFF PASS binner_eco: 31 passed``, no cell added, removed,
-       resized or moved); the count in its run record
+       resized or moved); both with ``--release`` in run 048 (release
+       1.1), the top's with its ``[frozen]`` table; the count in its run
+       record
    * - E4
      - The size estimate left out the scan inputs of the chain successors,
        the hold buffers of the new flip-flops and the frozen keep logic that

@@ -1040,6 +1040,58 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 048
+     - 2026-12-27
+     - 0a38a17
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout: frozen slice, PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 048
+     - 2026-12-27
+     - 0a38a17
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout: frozen top, PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
+   * - 048
+     - 2026-12-27
+     - 0a38a17
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout: ECO slice, --release PASS
+     - +4.4
+     - 0
+     - +4.1
+     -
+     - 0
+     - 3,630
+     - 25,708
+   * - 048
+     - 2026-12-27
+     - 0a38a17
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout: ECO top, --release PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -1113,3 +1165,5 @@ of cells.
      - 046_release.rst
    * - 047
      - 047_eco_lean.rst
+   * - 048
+     - 048_release.rst
