@@ -39,8 +39,33 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 # ============================================================================
 
 # scan_en is 0 in func and 1 in shift: each mode then times only its own side
-# of the scan muxes, and the clock gates' test enables follow it.
-set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
+# of the scan muxes. In func it is held at the port, and the clock gates' test
+# enables follow it. In shift it is held at the scan flip-flops' SE pins
+# alone, since OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1: the gates see scan_en as a signal (its input delay is
+# with the scan ports') and clock their registers. A spare flip-flop's SE is
+# tied low and keeps its tie.
+if {$timing_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set scan_enables {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                   -filter "lib_pin_name == SE"] {
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend scan_enables $pin
+        }
+    }
+    if {[llength $scan_enables] == 0} {
+        error "bin_slice.sdc: no scan flip-flop's SE pin found for shift"
+    }
+    set_case_analysis 1 $scan_enables
+}
 
 # ============================================================================
 # Drivers and loads
@@ -99,3 +124,9 @@ set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$clk_outside -min 0            $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0            $scan_outputs
+
+# In shift scan_en switches at the tester's rate, as the scan ports do.
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$clk_outside -min 0            [get_ports scan_en]
+}

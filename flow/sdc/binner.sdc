@@ -41,15 +41,48 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fa
 # ============================================================================
 
 # scan_en is 0 in func and 1 in shift: each mode then times only its own side
-# of the scan muxes, and the clock gates' test enables follow it.
-set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
+# of the scan muxes. In func it is held at the port, and the clock gates' test
+# enables follow it. In shift it is held at the scan flip-flops' SE pins
+# alone, since OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1: the gates see scan_en as a signal (its input delay is
+# with the scan ports') and clock their registers. A spare flip-flop's SE is
+# tied low and keeps its tie.
+if {$timing_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set scan_enables {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                   -filter "lib_pin_name == SE"] {
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend scan_enables $pin
+        }
+    }
+    if {[llength $scan_enables] == 0} {
+        error "binner.sdc: no scan flip-flop's SE pin found for shift"
+    }
+    set_case_analysis 1 $scan_enables
+}
 
 # ============================================================================
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load         4                                  [all_outputs]
+
+# A view written with a driver on a clock port counts the driver into every
+# arc: the chip would then read the inputs' setup too late, the outputs'
+# minimum delay and the insertion delay too long. The flow sets WRITE_VIEWS
+# while it writes the top's views.
+if {![info exists ::env(WRITE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 
 # Slew: the cells' own limit (320 ps at SS), set for the whole design so that
 # it reaches the slices' pins too, where their timing views carry no limit.
@@ -144,6 +177,12 @@ set_input_delay  {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[7]}
 set_input_delay  {*}$pclk_outside -min 0                 [get_ports {scan_in[7]}]
 set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$pclk_outside -min 0                 [get_ports {scan_out[7]}]
+
+# In shift scan_en switches at the tester's rate, as the scan ports do.
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$clk_outside -min 0            [get_ports scan_en]
+}
 
 # ============================================================================
 # Exceptions

@@ -80,35 +80,6 @@ proc flat_read_constraints {sdc mode} {
   }
   set_propagated_clock [all_clocks]
 
-  # OpenSTA passes no clock edge through a clock gate whose test enable is
-  # held at 1, which left 1,155 registers untimed in shift. Here scan_en is
-  # held at the scan flip-flops' SE pins instead of at the port, and the
-  # gates see it as a signal.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set enables {}
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
-                   -filter "lib_pin_name == SE"] {
-      # Spare flip-flops have SE tied low
-      if {![string match *spare_* [get_full_name $pin]]} {
-        lappend enables $pin
-      }
-    }
-    if {[llength $enables] == 0} {
-      flat_fail "no scan flip-flop found for the shift case"
-    }
-    set_case_analysis 1 $enables
-
-    # As a signal, scan_en needs an input delay, or the clock gates' test
-    # enables that it reaches stay unconstrained. It switches at the
-    # tester's rate like the scan ports, so it gets their budget: half the
-    # shift period, from the same reference as theirs.
-    set outside [at_mean_arrival clk]
-    set period [get_property [get_clocks clk] period]
-    set_input_delay {*}$outside -max [expr {$period / 2.0}] [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  }
-
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
   set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 }

@@ -102,7 +102,8 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 set skip [concat $macros $blocks]
 set latencies [::clock_arrival::latencies $skip]
 
-# scan_en is held by case analysis in both modes, so it starts no path.
+# scan_en reaches only the scan flip-flops' SE pins and the clock gates' test
+# enables, so it names no port register.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_name $port] ne "scan_en"} {
