@@ -412,7 +412,7 @@ Primitives are numbered in batches of at most 64, in stream order. The
 primitive with index ``i`` of a batch (0 to 63) owns bit ``i`` of every mask of
 that batch. A batch closes after its 64th primitive, or at a flush. Batches are
 numbered from 0 within each frame, and the frame's first batch opens with its
-first primitive.
+first primitive. A frame holds at most 65,536 batches.
 
 For each kept tile, bit ``i`` of the tile's mask for that batch is set. Each
 closed batch gives at most one list entry per tile: the tile's mask, if any bit
@@ -431,7 +431,8 @@ of section 6.3. A set is free, filling or held:
 
 - After ``rst_n`` both sets are free.
 - Frame ``f`` makes no L2 write, primitive IDs included, until its set is free
-  and frame ``f-2`` is done. The set is then filling.
+  and frame ``f-2`` is done. The set is filling from the frame's first L2
+  write.
 - A frame is done when its sweep (section 5.4) has been written, the last beat
   of its primitive table has been written, and every write issued up to then
   has had its write response. The set is then held: ``STATUS.SET_HELD`` shows
@@ -463,7 +464,7 @@ When an entry arrives for list ``L``:
 An entry that would go to a block numbered ``POOL_BLOCKS`` or more is not
 written, nor is the link that would point to that block: the entry is dropped
 and counted (``ENTRIES_DROPPED``, error bit ``POOL_FULL``), and the list is
-left as it was. When a frame takes its set and
+left as it was. When a frame takes its set (its first L2 write) and
 ``POOL_BLOCKS`` is 2048 or less, error bit ``POOL_SMALL`` is set, and the frame
 goes on under the same rule. The pool must hold more than 2048 blocks.
 
@@ -561,13 +562,15 @@ cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are 1. Reads of
 configuration registers complete in the access phase's first cycle. Writes of
 configuration and command registers, and reads of status and counter registers,
 cross to the clk domain and complete several pclk cycles later (section 7.2).
-An access to an unmapped offset completes with ``apb_pslverr`` 1, reads 0 and
+Every other access completes in the access phase's first cycle, once the
+reload after ``presetn`` is done. An access to an unmapped offset completes with ``apb_pslverr`` 1, reads 0 and
 has no effect. A write to a read-only register is ignored.
 
 6.2 Register map
 ----------------
 
-The registers are listed in the table below. Offsets are byte offsets.
+The registers are listed in the table below. Offsets are byte offsets. Bits
+outside the fields listed are not stored and read 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -709,12 +712,14 @@ are 32 bits, wrap, and clear when the clk domain is reset.
 ``STATUS.READY`` is 1 once the start-up after ``rst_n`` (section 7.3) is
 complete. ``STATUS.IDLE`` is 1 when no accepted beat is still being processed,
 the open batch is empty, every frame that a flush has ended is done, and no
-write is outstanding. ``SET_HELD`` and ``SET_FILLING`` show each set's state
+write is outstanding. A held first state beat alone leaves ``IDLE`` at 1.
+``SET_HELD`` and ``SET_FILLING`` show each set's state
 (section 5.1).
 
 Configuration registers (``SCREEN`` and the set registers) may be written only
 while ``STATUS.IDLE`` is 1 and no beat is being sent. A write at another time
-takes effect at an undefined point of the stream.
+takes effect at an undefined point of the stream. A set's registers may be
+written only while its ``SET_FILLING`` bit is 0.
 
 7. Clocks and resets
 ====================
@@ -723,7 +728,8 @@ takes effect at an undefined point of the stream.
 -----------------
 
 Every register belongs to the clk domain except the APB registers, which belong
-to the pclk domain. The two domains exchange data only through the handshake of
+to the pclk domain. ``clk`` runs at 943 ps and ``pclk`` at any period from
+1.9 ns to 14 ns. The two domains exchange data only through the handshake of
 section 7.2, whose request and acknowledge each pass a two-stage synchronizer.
 
 7.2 Register crossing
@@ -747,8 +753,8 @@ with the value that the clk side sampled when it performed the read.
 ----------
 
 Both resets are asserted asynchronously at the pins and act through two-stage
-synchronizers, so each takes effect two to three cycles of its own clock after
-it falls and ends two to three cycles after it rises. The effects of each reset
+synchronizers, so each takes effect at the fourth edge of its own clock after
+it falls and ends at the fourth edge after it rises. The effects of each reset
 are listed in the table below.
 
 .. list-table:: Resets
@@ -759,9 +765,11 @@ are listed in the table below.
      - Clears
      - Seen by the other domain
    * - ``rst_n``
-     - Every clk-domain register: the broadcast, the slices, the drain, the
-       tail update, the AXI port, counters, error bits, slot state, set state,
-       frame numbering and the shadow configuration. ``geom_ready`` is 0 and
+     - Every clk-domain register but the return-bus pipeline (``ret_out`` is
+       ``ret_in`` three cycles later in every cycle) and the crossing's held
+       data: the broadcast, the slices, the drain, the tail update, the AXI
+       port, counters, error bits, slot state, set state, frame numbering and
+       the shadow configuration. ``geom_ready`` is 0 and
        ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0 while the reset
        acts.
      - APB accesses to clk-side registers wait (``apb_pready`` 0) until the clk
@@ -779,9 +787,12 @@ both are done. The copy starts once the pclk side is out of reset, so the
 configuration programmed before a reset of clk alone is kept. The copy takes
 about 110 pclk cycles and runs alongside the clear, so the start-up takes the
 longer of 2,200 clk cycles and 120 pclk cycles once both domains are out of
-reset. APB operations that cross wait behind the copy.
+reset. An ``rst_n`` that falls while a copy runs lets the pclk side finish that
+copy before it starts a new one, so the start-up then takes up to the longer
+of 2,200 clk cycles and 240 pclk cycles. APB operations that cross wait behind
+the copy.
 
-For 48 clk cycles after ``rst_n`` takes effect the clk side ignores the
+For 48 clk cycles after the clk domain leaves reset the clk side ignores the
 crossing request. A request that the pclk side has already seen answered, and
 is about to drop, is therefore not answered a second time, which the pclk
 side could take for the answer to its next operation. The hold-off assumes
@@ -827,7 +838,9 @@ When both resets act, the outcome depends on their overlap, and the two
 copies always agree. If the pclk side's reload finds the clk side's shadow not
 loaded, it drops the reload and copies its reset values across, so both sides
 end at the reset values of section 6.2. Otherwise both keep the programmed
-configuration.
+configuration. A reset that falls before the other domain has finished its
+recovery (the start-up copy after ``rst_n``, the reload after ``presetn``)
+counts as both resets acting.
 
 8. Ordering and collisions
 ==========================
@@ -878,8 +891,9 @@ listed in the table below.
      - A write completes on APB after the shadow holds it. Writes while the
        binner is not idle take effect at an undefined point of the stream.
    * - A reset of one domain during a crossing
-     - The operation is repeated or abandoned as section 7.2 says, with the
-       same final state.
+     - The operation is repeated or abandoned as section 7.2 says. A
+       repeated operation has the same final state. An operation that
+       ``presetn`` abandons may or may not have been performed.
 
 9. Slice ports
 ==============

@@ -575,7 +575,8 @@ in the 128 cycles of a batch. The rate therefore holds while a batch yields at
 most 64 list entries, which a mesh of small triangles meets. Scattered
 triangles that share no tiles yield more, about 95 entries a batch for 8x8
 pixel ones, and run at about 357 million a second. No design with one
-single-port tail table can do better.
+single-port tail table can do better. A primitive whose 512 tiles in a slice
+the test drops takes about 512/``TILES_PER_CYCLE`` + 15 cycles.
 
 7. Memories
 ===========
