@@ -516,6 +516,25 @@ eco-targets-self-test:
 	bash tests/targets/self_test.sh $(ECO_TARGETS_INPUTS) --out $(ECO)/targets
 
 # ============================================================================
+# Registers timed in shift
+# ============================================================================
+
+# A report for the run records, not a check: the flip-flops of each finished
+# design whose D or SI pin has a hold check in shift, and the rest by name.
+# BIN_SLICE_SDC or BINNER_SDC in the environment names a trial SDC, and
+# SHIFT_TAG is added to the report's name. It builds nothing.
+SHIFT_REPORT := shift_registers$(SHIFT_TAG).txt
+shift_registers = LEVEL=$(1) BUILD_DIR=$(2) BLOCK_VIEWS=$(3) STAGE=final REPORT_MODE=shift \
+  REPORT=$(2)/reports/$(SHIFT_REPORT) $(OPENROAD) flow/common/shift_registers.tcl
+
+.PHONY: shift-registers
+shift-registers:
+	$(call shift_registers,bin_slice,$(SLICE),)
+	$(call shift_registers,binner,$(TOP),$(SLICE))
+	$(call shift_registers,bin_slice,$(ECO_SLICE),)
+	$(call shift_registers,binner,$(ECO_TOP),$(ECO_SLICE))
+
+# ============================================================================
 # Hand-off
 # ============================================================================
 

@@ -212,9 +212,7 @@ The findings are listed in the table below.
      - With a clock gate for each rectangle's range registers, their clock
        arrives about 27 ps later at FF, and 29 scan inputs from flip-flops on
        the register tree miss hold, the worst by 22.6 ps
-       (``u_tile_test.stride[1]`` to ``range_rect_x_hi[14]/SI``). The
-       slice's shift-mode timing does not see them, since no clock passes a
-       gate whose test enable is held at 1.
+       (``u_tile_test.stride[1]`` to ``range_rect_x_hi[14]/SI``).
      - serious
      - No clock gate: the range registers of rectangles 1 to 3 load by an
        enable of their own (Specification, section 12.2).

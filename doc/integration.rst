@@ -12,8 +12,7 @@ Maryport-BIN tile binner: integration notes
 ``make handoff`` delivers two designs side by side: the frozen design, built
 from its RTL to GDS, in ``build/handoff/frozen/LEVEL/``, and the late ECO's
 (section 4) in ``build/handoff/eco/LEVEL/``. Each level's folder holds the
-files listed in the table below. The frozen folders hold the same files, byte
-for byte, as the hand-off before the ECO, with the two databases added.
+files listed in the table below.
 
 .. list-table:: Hand-off files of each level
    :header-rows: 1
@@ -56,16 +55,22 @@ against the manifest: a file changed, missing or not listed fails it.
 The ECO slice's SDC is the frozen slice's, and so is the ECO top's. Both
 designs have the same ports.
 
-The timing models are written from an SDC without a driving cell on the
-clock port, because the model would otherwise count that cell into every arc
-and the chip's own tree already drives the pin.
+The timing models of both levels are written from an SDC without a driving
+cell on the clock ports (``clk``, and ``pclk`` at the top), because the model
+would otherwise count that cell into every arc and the chip's own tree
+already drives the pins. Each clock arc is that of an ideal edge at the
+clock port.
 
 2. Clocks, modes and supply
 ===========================
 
 ``clk`` enters at the middle of the south edge and ``pclk`` beside it. In
-``func`` the SDC sets ``scan_en`` to 0, and in ``shift`` to 1 with both clocks
-at 10 ns. Port budgets count from the mean clock arrival at the port
+``func`` the SDC holds ``scan_en`` at 0 at the port. In ``shift`` both clocks
+run at 10 ns, the SDC holds the scan flip-flops' SE pins at 1, and
+``scan_en`` is timed as a signal with the scan ports' budget, so that the
+clock gates whose test enables it drives pass the clock to their registers.
+A chip's scan timing with this SDC therefore times every register of both
+levels. Port budgets count from the mean clock arrival at the port
 registers, so the chip's tree must arrive at ``clk`` with the latency that
 the top's model states.
 

@@ -262,7 +262,11 @@ edge.
 Timing uses 28 ps setup and 8 ps hold uncertainty and 5% OCV, early and late.
 Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF. The
 SRAMs have typical views only and carry a 10% derate. In ``func`` ``scan_en`` is
-0; in ``shift`` it is 1 and both clocks run at 10 ns.
+held at 0 at the port. In ``shift`` both clocks run at 10 ns, the scan
+flip-flops' SE pins are held at 1, and ``scan_en`` is a signal with the scan
+ports' budget: OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so a case at the port would leave the registers behind
+the clock gates untimed.
 
 2.2 Port budgets
 ----------------

@@ -8,13 +8,13 @@ bin_slice,cell_area_um2,3594.89
 bin_slice,core_area_um2,12009.5
 bin_slice,die_area_um2,12527.5
 bin_slice,excepted_endpoints,0
-bin_slice,exceptions,1
+bin_slice,exceptions,2
 bin_slice,hold_slack_ns,0.004212
 bin_slice,period_ns,0.943
 bin_slice,power_mw,29.8364
 bin_slice,setup_slack_ns,0.020172
 bin_slice,synth_cells,21155
-bin_slice,timed_endpoints,18140
+bin_slice,timed_endpoints,18146
 bin_slice,wire_length_um,135210
 bin_slice_eco,bench_discarded_cycles,141
 bin_slice_eco,bench_fullscreen_cycles,509

@@ -46,13 +46,14 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fa
 # alone, since OpenSTA passes no clock edge through a clock gate whose test
 # enable is held at 1: the gates see scan_en as a signal (its input delay is
 # with the scan ports') and clock their registers. A spare flip-flop's SE is
-# tied low and keeps its tie.
+# tied low and keeps its tie. A netlist from before scan insertion has no scan
+# flip-flop and nothing to hold.
 if {$timing_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
+    set scan_flops   [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
     set scan_enables {}
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
-                   -filter "lib_pin_name == SE"] {
+    foreach pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
         set tied 0
         foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
             if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -63,10 +64,13 @@ if {$timing_mode eq "func"} {
             lappend scan_enables $pin
         }
     }
-    if {[llength $scan_enables] == 0} {
-        error "binner.sdc: no scan flip-flop's SE pin found for shift"
+    if {[llength $scan_flops] > 0 && [llength $scan_enables] == 0} {
+        error "binner.sdc: no scan flip-flop's SE pin is driven for shift"
     }
-    set_case_analysis 1 $scan_enables
+    if {[llength $scan_enables] > 0} {
+        # shift: the scan muxes select SI
+        set_case_analysis 1 $scan_enables
+    }
 }
 
 # ============================================================================
