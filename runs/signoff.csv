@@ -26,13 +26,13 @@ bin_slice_eco,core_area_um2,12009.5
 bin_slice_eco,die_area_um2,12527.5
 bin_slice_eco,eco_cells,362
 bin_slice_eco,excepted_endpoints,0
-bin_slice_eco,exceptions,1
+bin_slice_eco,exceptions,2
 bin_slice_eco,hold_slack_ns,0.004058
 bin_slice_eco,period_ns,0.943
 bin_slice_eco,power_mw,29.8974
 bin_slice_eco,setup_slack_ns,0.004406
 bin_slice_eco,synth_cells,20958
-bin_slice_eco,timed_endpoints,18248
+bin_slice_eco,timed_endpoints,18254
 bin_slice_eco,wire_length_um,141124
 binner,bench_discarded_cycles,141
 binner,bench_fullscreen_cycles,509
