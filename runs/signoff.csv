@@ -43,14 +43,14 @@ binner,cell_area_um2,5815.93
 binner,core_area_um2,94951.5
 binner,die_area_um2,96369.3
 binner,excepted_endpoints,308
-binner,exceptions,8
+binner,exceptions,9
 binner,hold_slack_ns,0.005961
 binner,max_delays_ns,10.943
 binner,period_ns,0.943
 binner,power_mw,158.488
 binner,setup_slack_ns,0.015404
 binner,synth_cells,31259
-binner,timed_endpoints,33814
+binner,timed_endpoints,33818
 binner,wire_length_um,528776
 binner_eco,bench_discarded_cycles,141
 binner_eco,bench_fullscreen_cycles,509
