@@ -61,12 +61,12 @@ binner_eco,cell_area_um2,5815.93
 binner_eco,core_area_um2,94951.5
 binner_eco,die_area_um2,96369.3
 binner_eco,excepted_endpoints,308
-binner_eco,exceptions,8
+binner_eco,exceptions,9
 binner_eco,hold_slack_ns,0.005961
 binner_eco,max_delays_ns,10.943
 binner_eco,period_ns,0.943
 binner_eco,power_mw,158.744
 binner_eco,setup_slack_ns,0.015404
 binner_eco,synth_cells,31259
-binner_eco,timed_endpoints,33854
+binner_eco,timed_endpoints,33858
 binner_eco,wire_length_um,528776

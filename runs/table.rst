@@ -1167,3 +1167,5 @@ of cells.
      - 047_eco_lean.rst
    * - 048
      - 048_release.rst
+   * - 049
+     - 049_constraints.rst
