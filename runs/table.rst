@@ -1092,6 +1092,58 @@ gives the RTL's commit at the time of the run.
      - 0
      - 5,816
      - 37,735
+   * - 050
+     - 2026-12-28
+     - d3fa31b
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout, mended constraints: frozen slice, PASS
+     - +20.2
+     - 0
+     - +4.2
+     -
+     - 0
+     - 3,595
+     - 25,440
+   * - 050
+     - 2026-12-28
+     - d3fa31b
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout, mended constraints: frozen top, PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
+   * - 050
+     - 2026-12-28
+     - d3fa31b
+     - 211ecd1 + ECO
+     - bin_slice
+     - make signoff, clean checkout, mended constraints: ECO slice, --release PASS
+     - +4.4
+     - 0
+     - +4.1
+     -
+     - 0
+     - 3,630
+     - 25,708
+   * - 050
+     - 2026-12-28
+     - d3fa31b
+     - 211ecd1 + ECO
+     - binner
+     - make signoff, clean checkout, mended constraints: ECO top, --release PASS
+     - +15.4
+     - 0
+     - +6.0
+     -
+     - 0
+     - 5,816
+     - 37,735
 
 Run 006 rebuilt both levels from an empty build folder with the flow as it
 stands, and repeated runs 004 (slice) and 005 (top) to the cell: the slice
@@ -1169,3 +1221,5 @@ of cells.
      - 048_release.rst
    * - 049
      - 049_constraints.rst
+   * - 050
+     - 050_release.rst
